@@ -1,0 +1,135 @@
+Design review
+=============
+
+The plan was reviewed before design work by engineers who had no part in it
+and were given only the requirements and the plan. They worked concrete cases
+through it and reported faults that they could show. A second reading of the
+plan added the cases S1 to S5. Each row gives the failing case, its severity,
+the fix that the design carries, and the testbench run (``tb`` for the
+top-level bench, ``sector_tb`` for the partition's) or flow run that covers
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - At 8 lanes four sectors make two points a cycle. A merge of one
+       point a cycle throttles every engine to the 4-lane rate, and back to
+       back events then take about 1,000 cycles against 600.
+     - critical
+     - 4-to-2 merge and a matcher that takes two points a cycle, so pairing
+       sets the service time
+     - ``tb`` workload (latency of every event, back to back)
+   * - R2
+     - A packet between events N and N+1 changes windows, tables and the
+       mask while N is still in the pipelines, and a masked sector stops
+       mid-event.
+     - critical
+     - writes wait at a barrier until no admitted event is in flight, and
+       no event is admitted meanwhile; a masked sector leaves admission
+     - ``tb`` barrier
+   * - R3
+     - A claim made in each slice pairs u0 with v3 (score 5) before it sees
+       v12 (score 2), and u1 loses its only partner.
+     - major
+     - running best over all slices and one claim per u cluster
+     - ``sector_tb`` ghost and random
+   * - R4
+     - Tracks arriving 20 cycles after the first strip word are matched only
+       after a store read-back, and the event ends past 600 cycles.
+     - major
+     - two window sets, the idle one loaded from the store and from arriving
+       tracks; the latest track arrival is specified
+     - ``tb`` track_offset
+   * - R5
+     - Tracks of an event closed by the timeout fill a slot that is never
+       freed, or shift later events onto the wrong tracks.
+     - major
+     - tracks carry their event number, closing frees the slot, tracks of a
+       closed event are dropped and counted
+     - ``tb`` late_tracks
+   * - R6
+     - BIST started in mid-traffic collides with functional accesses, and
+       the all-zero words that it leaves are valid codewords.
+     - major
+     - drain before BIST, enables low around BIST enable edges, tables count
+       as not loaded afterwards, check bits partly inverted
+     - ``tb`` bist, ``sector_tb`` bist
+   * - R7
+     - A sector reset used synchronously leaves strip ready high for two
+       edges after ``rst_n`` falls.
+     - major
+     - reset asserted asynchronously in every sector, released on an edge
+     - ``tb`` resets, ``sector_tb`` reset
+   * - R8
+     - The top's storage fills a 250 um band to 61 to 68%.
+     - major
+     - band sized from the first synthesis
+     - first synthesis, floorplan check
+   * - R9
+     - The pixel table under the keep-out leaves 6 um for its pins.
+     - major
+     - table west of the keep-out at full band height, pins facing the ROI
+       rows
+     - top floorplan and global route
+   * - R10
+     - Quarter and full runs at different event rates give quarter power
+       near full power.
+     - major
+     - one trigger interval (300 cycles) for every power run
+     - ``tb`` workload, quarter, idle
+   * - R11
+     - Nothing joins the south taps to the sectors' grid.
+     - major
+     - sector TopMetal1 straps continued across the margin to the ring and
+       into the band
+     - static IR analysis at the top
+   * - R12
+     - A write-back overwrites a configuration write that lands in the
+       decode window, and the pixel table is never scrubbed.
+     - minor
+     - write-back in all three tables, cancelled by a write to the same
+       address
+     - ``sector_tb`` ecc, ``tb`` ecc
+   * - S1
+     - The barrier holds only sector 0, so sectors 1 and 3 start event N+1
+       with old windows and a masked sector loses its trailer.
+     - critical
+     - admission needs a header on every unmasked link, sector 0's u link
+       included, so every link waits during a packet; events are aligned by
+       number
+     - ``tb`` barrier
+   * - S2
+     - ``trk_rst_n`` alone clears the FIFO's read side asynchronously while
+       the store samples it, and ``rst_n`` alone drops ``trk_ready`` at any
+       point of a ``trk_clk`` cycle.
+     - major
+     - each side cleared by its own reset only, the other reset synchronized
+       into a flush that acts before the cleared pointer is seen
+     - ``tb`` resets
+   * - S3
+     - Seven inverted check bits give an all-zero word the syndrome of a
+       data column, so it is miscorrected.
+     - major
+     - two check bits inverted, so stuck words give an even syndrome
+     - ``sector_tb`` ecc, ``tb`` ecc
+   * - S4
+     - After ``rst_n`` alone the sectors can resume one event apart, and a
+       merge that aligns on trailers joins different events.
+     - major
+     - links drop words up to the next header, and admission skips the
+       older event until all numbers agree
+     - ``tb`` resets
+   * - S5
+     - BIST requested in mid-event closes the links before the event's
+       trailer, so the event never drains.
+     - major
+     - a request stops admission only; links finish the admitted event
+       before ready is held low
+     - ``tb`` bist

@@ -1,0 +1,11 @@
+Soest-TEX
+=========
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   implementation
+   integration
+   design_review
