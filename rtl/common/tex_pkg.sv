@@ -1,0 +1,5 @@
+package tex_pkg;
+
+  localparam int LANES = 8;
+
+endpackage
