@@ -1,0 +1,136 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := all
+
+export THREADS := 8
+export TMPDIR := /tmp
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+SIGNOFF_HOME ?= /opt/signoff
+OPENROAD := openroad
+
+include tools/tools.mk
+
+# cells as the platform gives them, memories from the kit
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+export TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+CELL_LIB_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_* sg13g2_sdfrbpq_* sg13g2_dlygate* \
+  sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
+macro_lefs = $(foreach macro,$1,$(KIT)/sg13g2_sram/lef/$(macro).lef)
+# the platform's copy of a memory's Liberty can carry a capacitance limit in farads where pF are meant
+macro_libs_slow = $(foreach macro,$1,$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+
+# content stamps: a stage runs again only when the content of an input or a setting changes
+define stamp
+@mkdir -p $(@D)
+@sha256sum $(filter-out FORCE,$^) > $@.new
+@echo "$(THREADS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(LIBS_SLOW) $(DONT_USE)" >> $@.new
+@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+endef
+FORCE:
+.PHONY: FORCE
+
+# sector partition
+SECTOR := build/sector
+SECTOR_STAMPS := $(SECTOR)/stamps
+SECTOR_MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+SECTOR_SDC := flow/sdc/sector.sdc
+SECTOR_RTL_DIRS := rtl/sector rtl/common
+SECTOR_RTL := $(wildcard rtl/common/*_pkg.sv rtl/sector/*_pkg.sv) rtl/sector/sector.sv
+SECTOR_RTL_ALL := $(sort $(wildcard $(addsuffix /*.sv,$(SECTOR_RTL_DIRS))))
+SECTOR_LEFS := $(TECH_LEF) $(CELL_LEF) $(call macro_lefs,$(SECTOR_MACROS))
+
+$(SECTOR)/% $(SECTOR_STAMPS)/%: export DESIGN := sector
+$(SECTOR)/% $(SECTOR_STAMPS)/%: export RESULTS := $(SECTOR)
+$(SECTOR)/% $(SECTOR_STAMPS)/%: export SDC := $(SECTOR_SDC)
+$(SECTOR)/% $(SECTOR_STAMPS)/%: export NETLIST := $(SECTOR)/synth.v
+$(SECTOR)/% $(SECTOR_STAMPS)/%: export MACRO_LEFS := $(call macro_lefs,$(SECTOR_MACROS))
+$(SECTOR)/% $(SECTOR_STAMPS)/%: export LIBS_SLOW := $(CELL_LIB_SLOW) $(call macro_libs_slow,$(SECTOR_MACROS))
+
+# sector synthesis
+$(SECTOR_STAMPS)/synth: $(SECTOR_RTL_ALL) $(SECTOR_SDC) tools/synth.tcl tools/tools.mk FORCE
+	$(stamp)
+
+$(SECTOR)/synth.v $(SECTOR)/synth.sdc &: $(SECTOR_STAMPS)/synth
+	rm -rf $(SECTOR)/stages && mkdir -p $(SECTOR)/logs $(SECTOR)/reports
+	$(call synthesize,sector,$(SECTOR),$(SECTOR_SDC),$(SECTOR_RTL),$(SECTOR_RTL_DIRS))
+	cp $(SECTOR_SDC) $(SECTOR)/synth.sdc
+	grep -h "FLOW-040" $(SECTOR)/logs/synth.log
+
+# sector floorplan, with the scan flops swapped in
+$(SECTOR_STAMPS)/floorplan: $(SECTOR)/synth.v $(SECTOR_SDC) flow/sector/floorplan.tcl flow/sector/settings.tcl \
+  flow/common/libs.tcl flow/common/checks.tcl flow/common/reports.tcl flow/common/scan_swap.tcl FORCE
+	$(stamp)
+
+$(SECTOR)/1_floorplan.odb $(SECTOR)/1_floorplan.def &: $(SECTOR_STAMPS)/floorplan
+	$(call layout,flow/sector/floorplan.tcl,$(SECTOR)/logs/1_floorplan.log)
+
+# sector power grid
+$(SECTOR_STAMPS)/pdn: $(SECTOR)/1_floorplan.odb flow/sector/pdn.tcl flow/sector/settings.tcl \
+  flow/common/libs.tcl flow/common/checks.tcl FORCE
+	$(stamp)
+
+$(SECTOR)/2_pdn.odb $(SECTOR)/2_pdn.def &: $(SECTOR_STAMPS)/pdn
+	$(call layout,flow/sector/pdn.tcl,$(SECTOR)/logs/2_pdn.log)
+
+# sector placement, with the scan chains stitched
+$(SECTOR_STAMPS)/place: $(SECTOR)/2_pdn.odb $(SECTOR_SDC) flow/common/place.tcl flow/sector/settings.tcl \
+  flow/common/libs.tcl flow/common/checks.tcl flow/common/reports.tcl flow/common/scan_stitch.tcl FORCE
+	$(stamp)
+
+$(SECTOR)/3_place.odb $(SECTOR)/3_place.def $(SECTOR)/3_place.v &: $(SECTOR_STAMPS)/place
+	$(call layout,flow/common/place.tcl,$(SECTOR)/logs/3_place.log)
+	cat $(SECTOR)/reports/3_place.slack.txt
+
+# sector picture
+$(SECTOR_STAMPS)/picture: $(SECTOR)/3_place.def flow/common/picture.tcl FORCE
+	$(stamp)
+
+$(SECTOR)/reports/3_place.png: $(SECTOR_STAMPS)/picture
+	PICTURE_DEF=$(SECTOR)/3_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit flow/common/picture.tcl > $(SECTOR)/logs/picture.log 2>&1
+	test -s $@
+
+# sector equivalence of the placed netlist and the RTL
+$(SECTOR_STAMPS)/equiv: $(SECTOR)/3_place.v $(SECTOR)/synth.v $(SECTOR_RTL_ALL) tools/equiv.yaml tools/drop_ports.py \
+  tools/tools.mk FORCE
+	$(stamp)
+
+$(SECTOR)/equiv/report.json: $(SECTOR_STAMPS)/equiv
+	$(call equivalence,sector,$(SECTOR)/3_place.v,$(SECTOR)/stages,$(SECTOR)/equiv,$(SECTOR_RTL),$(SECTOR_RTL_DIRS))
+
+# sector floorplan rules, and a rotated macro that they must refuse
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings flow/sector/settings.tcl $(addprefix --lef ,$(SECTOR_LEFS))
+
+check-floorplan: $(SECTOR)/3_place.def
+	$(CHECK_FLOORPLAN) $< > $(SECTOR)/reports/check_floorplan.txt || { cat $(SECTOR)/reports/check_floorplan.txt; exit 1; }
+	tail -n 1 $(SECTOR)/reports/check_floorplan.txt
+
+check-floorplan-selftest: $(SECTOR)/3_place.def
+	mkdir -p $(SECTOR)/selftest
+	sed -E '0,/(RM_IHPSG13_2P_256x32_c2_bm_bist \+ FIXED \( [0-9]+ [0-9]+ \)) [A-Z]+ ;/s//\1 W ;/' $< > $(SECTOR)/selftest/rotated.def
+	! cmp -s $< $(SECTOR)/selftest/rotated.def
+	! $(CHECK_FLOORPLAN) $(SECTOR)/selftest/rotated.def > $(SECTOR)/selftest/rotated.txt
+	grep "FAIL .*not rotated (W)" $(SECTOR)/selftest/rotated.txt
+
+# targets
+synth-sector: $(SECTOR)/synth.v
+floorplan-sector: $(SECTOR)/1_floorplan.odb
+pdn-sector: $(SECTOR)/2_pdn.odb
+place-sector: $(SECTOR)/3_place.odb
+picture-sector: $(SECTOR)/reports/3_place.png
+equiv-sector: $(SECTOR)/equiv/report.json
+
+ci-flow: synth-sector place-sector equiv-sector check-floorplan check-floorplan-selftest
+ci: ci-flow
+all: ci-flow picture-sector
+
+clean:
+	rm -rf $(SECTOR)
+
+.PHONY: all ci ci-flow clean check-floorplan check-floorplan-selftest synth-sector floorplan-sector pdn-sector \
+  place-sector picture-sector equiv-sector

@@ -1,0 +1,45 @@
+set design sector
+set corners {slow}
+
+# floorplan
+set utilization 0.52
+set aspect_ratio 1.3
+set core_margin 7.56
+set site CoreSite
+set scan_cell sg13g2_sdfrbp_1
+set plain_flops {sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2}
+set tie_cells {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO}
+
+# macros by master, instance name and the side that their pins face
+set u_bank {RM_IHPSG13_2P_256x32_c2_bm_bist u_bank_u.* north}
+set v_bank {RM_IHPSG13_2P_256x32_c2_bm_bist u_bank_v.* south}
+set geometry_table {RM_IHPSG13_1P_256x64_c2_bm_bist u_geometry.* south}
+set macro_halo 4.0
+set macro_spacing 40.0
+# place of the v bank in the height left between the u bank and the table, 0 at the south
+set v_bank_share 0.6
+
+# pins
+set pin_layers_horizontal {Metal3}
+set pin_layers_vertical {Metal2 Metal4}
+set south_pins {strip_u_* strip_v_*}
+set north_pins {clk rst_n sector_id* masked evt_admit u_hdr_* v_hdr_* pt_* cfg_* cfg_up_* ecc_* bist_*}
+set west_pins {scan_*}
+
+# power grid
+set rail_width 0.44
+set macro_strap_width 2.2
+set macro_strap_pitch 20.0
+set top_strap_width 2.2
+set top_strap_pitch 75.6
+set top_strap_offset 13.6
+
+# routing
+set signal_layers {Metal2 Metal5}
+set clock_layers {Metal2 Metal5}
+
+# placement
+set place_density 0.60
+set scan_chains 4
+set scan_band 30.0
+set sync_first_stage {*stage\[0\]*}
