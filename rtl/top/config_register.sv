@@ -1,0 +1,30 @@
+module config_register #(
+  parameter int WIDTH = 8,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             write,
+  input  logic [WIDTH-1:0] write_data,
+  output logic [WIDTH-1:0] value
+);
+
+  logic write_clk;
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (write),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      value <= RESET_VALUE;
+    end else begin
+      value <= write_data;
+    end
+  end
+
+endmodule
