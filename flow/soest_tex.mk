@@ -1,0 +1,123 @@
+# kit views at the typical and fast corners
+CELL_LIB_TYP := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CELL_LIB_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+macro_libs_typ = $(foreach macro,$1,$(call kit_view,lib,$(macro)_typ_1p20V_25C.lib))
+macro_libs_fast = $(foreach macro,$1,$(call kit_view,lib,$(macro)_fast_1p32V_m55C.lib))
+
+# sector views for the top: an abstract, and a timing model for each corner written in a session of its own
+SECTOR_VIEWS := $(SECTOR)/views
+SECTOR_VIEW_SOURCE := 3_place
+
+$(SECTOR_VIEWS)/% $(SECTOR_STAMPS)/views: export LIBS_TYP := $(CELL_LIB_TYP) $(call macro_libs_typ,$(SECTOR_MACROS))
+$(SECTOR_VIEWS)/% $(SECTOR_STAMPS)/views: export LIBS_FAST := $(CELL_LIB_FAST) $(call macro_libs_fast,$(SECTOR_MACROS))
+$(SECTOR_VIEWS)/% $(SECTOR_STAMPS)/views: export VIEWS := $(SECTOR_VIEWS)
+$(SECTOR_VIEWS)/% $(SECTOR_STAMPS)/views: export VIEW_SDC := $(SECTOR_VIEWS)/sector.sdc
+$(SECTOR_VIEWS)/% $(SECTOR_STAMPS)/views: export VIEW_SOURCE := $(SECTOR_VIEW_SOURCE)
+
+$(SECTOR_STAMPS)/views: $(SECTOR)/$(SECTOR_VIEW_SOURCE).odb $(SECTOR_SDC) flow/common/abstract.tcl flow/sector/settings.tcl \
+  flow/common/libs.tcl flow/common/checks.tcl FORCE
+	$(stamp)
+
+# the driving cell is left out, because the model would count it into every arc
+$(SECTOR_VIEWS)/sector.lef $(SECTOR_VIEWS)/sector_slow.lib $(SECTOR_VIEWS)/sector_typ.lib $(SECTOR_VIEWS)/sector_fast.lib &: \
+  $(SECTOR_STAMPS)/views
+	mkdir -p $(SECTOR_VIEWS) $(SECTOR)/logs
+	grep -v '^\s*set_driving_cell' $(SECTOR_SDC) > $(SECTOR_VIEWS)/sector.sdc
+	VIEW_CORNER=slow VIEW_LEF=1 $(call layout,flow/common/abstract.tcl,$(SECTOR)/logs/views_slow.log)
+	VIEW_CORNER=typ $(call layout,flow/common/abstract.tcl,$(SECTOR)/logs/views_typ.log)
+	VIEW_CORNER=fast $(call layout,flow/common/abstract.tcl,$(SECTOR)/logs/views_fast.log)
+
+# soest_tex top level, with the four sectors as blocks
+TOP := build/soest_tex
+TOP_STAMPS := $(TOP)/stamps
+TOP_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+TOP_SDC := flow/sdc/soest_tex.sdc
+TOP_RTL_DIRS := rtl/top rtl/common
+TOP_RTL := $(wildcard rtl/common/*_pkg.sv rtl/top/*_pkg.sv) rtl/top/soest_tex.sv
+TOP_RTL_ALL := $(sort $(wildcard $(addsuffix /*.sv,$(TOP_RTL_DIRS))))
+TOP_VIEWS := $(SECTOR_VIEWS)/sector.lef $(SECTOR_VIEWS)/sector_slow.lib
+TOP_LEFS := $(TECH_LEF) $(CELL_LEF) $(call macro_lefs,$(TOP_MACROS)) $(SECTOR_VIEWS)/sector.lef
+
+$(TOP)/% $(TOP_STAMPS)/%: export DESIGN := soest_tex
+$(TOP)/% $(TOP_STAMPS)/%: export RESULTS := $(TOP)
+$(TOP)/% $(TOP_STAMPS)/%: export SDC := $(TOP_SDC)
+$(TOP)/% $(TOP_STAMPS)/%: export NETLIST := $(TOP)/synth.v
+$(TOP)/% $(TOP_STAMPS)/%: export MACRO_LEFS := $(call macro_lefs,$(TOP_MACROS)) $(SECTOR_VIEWS)/sector.lef
+$(TOP)/% $(TOP_STAMPS)/%: export LIBS_SLOW := $(CELL_LIB_SLOW) $(call macro_libs_slow,$(TOP_MACROS)) \
+  $(SECTOR_VIEWS)/sector_slow.lib
+
+# top synthesis
+$(TOP_STAMPS)/synth: $(TOP_RTL_ALL) $(TOP_SDC) $(TOP_VIEWS) tools/synth.tcl tools/tools.mk FORCE
+	$(stamp)
+
+$(TOP)/synth.v $(TOP)/synth.sdc &: $(TOP_STAMPS)/synth
+	rm -rf $(TOP)/stages && mkdir -p $(TOP)/logs $(TOP)/reports
+	$(call synthesize,soest_tex,$(TOP),$(TOP_SDC),$(TOP_RTL),$(TOP_RTL_DIRS))
+	cp $(TOP_SDC) $(TOP)/synth.sdc
+	grep -h "FLOW-040" $(TOP)/logs/synth.log
+
+# top floorplan, with the scan flops swapped in
+$(TOP_STAMPS)/floorplan: $(TOP)/synth.v $(TOP_SDC) $(TOP_VIEWS) flow/soest_tex/floorplan.tcl flow/soest_tex/settings.tcl \
+  flow/soest_tex/scan_swap.tcl flow/common/libs.tcl flow/common/checks.tcl flow/common/reports.tcl FORCE
+	$(stamp)
+
+$(TOP)/1_floorplan.odb $(TOP)/1_floorplan.def &: $(TOP_STAMPS)/floorplan
+	$(call layout,flow/soest_tex/floorplan.tcl,$(TOP)/logs/1_floorplan.log)
+	grep -h "^outline:\|^band:" $(TOP)/logs/1_floorplan.log
+
+# top power grid
+$(TOP_STAMPS)/pdn: $(TOP)/1_floorplan.odb flow/soest_tex/pdn.tcl flow/soest_tex/settings.tcl flow/common/libs.tcl \
+  flow/common/checks.tcl FORCE
+	$(stamp)
+
+$(TOP)/2_pdn.odb $(TOP)/2_pdn.def &: $(TOP_STAMPS)/pdn
+	$(call layout,flow/soest_tex/pdn.tcl,$(TOP)/logs/2_pdn.log)
+
+# top placement, with the scan chains stitched
+$(TOP_STAMPS)/place: $(TOP)/2_pdn.odb $(TOP_SDC) flow/soest_tex/place.tcl flow/soest_tex/settings.tcl \
+  flow/soest_tex/scan_stitch.tcl flow/common/libs.tcl flow/common/checks.tcl flow/common/reports.tcl FORCE
+	$(stamp)
+
+$(TOP)/3_place.odb $(TOP)/3_place.def $(TOP)/3_place.v &: $(TOP_STAMPS)/place
+	$(call layout,flow/soest_tex/place.tcl,$(TOP)/logs/3_place.log)
+	cat $(TOP)/reports/3_place.slack.txt
+
+# top picture
+$(TOP_STAMPS)/picture: $(TOP)/3_place.def flow/common/picture.tcl FORCE
+	$(stamp)
+
+$(TOP)/reports/3_place.png: $(TOP_STAMPS)/picture
+	PICTURE_DEF=$(TOP)/3_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit flow/common/picture.tcl > $(TOP)/logs/picture.log 2>&1
+	test -s $@
+
+# top floorplan rules, and a sector moved into the band that they must refuse
+CHECK_FLOORPLAN_TOP = python3 scripts/check_floorplan_top.py --settings flow/soest_tex/settings.tcl \
+  $(addprefix --lef ,$(TOP_LEFS))
+
+check-floorplan-top: $(TOP)/3_place.def
+	$(CHECK_FLOORPLAN_TOP) $< > $(TOP)/reports/check_floorplan.txt || { cat $(TOP)/reports/check_floorplan.txt; exit 1; }
+	tail -n 1 $(TOP)/reports/check_floorplan.txt
+
+check-floorplan-top-selftest: $(TOP)/3_place.def
+	mkdir -p $(TOP)/selftest
+	sed -E '0,/^( +- u_sector2 sector \+ FIXED \( [0-9]+ )[0-9]+( \) [A-Z]+ ;)/s//\1900000\2/' $< > $(TOP)/selftest/lifted.def
+	! cmp -s $< $(TOP)/selftest/lifted.def
+	! $(CHECK_FLOORPLAN_TOP) $(TOP)/selftest/lifted.def > $(TOP)/selftest/lifted.txt
+	grep "FAIL .*sectors in a row along the south edge" $(TOP)/selftest/lifted.txt
+
+# targets
+views-sector: $(SECTOR_VIEWS)/sector.lef
+synth-top: $(TOP)/synth.v
+floorplan-top: $(TOP)/1_floorplan.odb
+pdn-top: $(TOP)/2_pdn.odb
+place-top: $(TOP)/3_place.odb
+picture-top: $(TOP)/reports/3_place.png
+
+ci-top: place-top check-floorplan-top check-floorplan-top-selftest
+
+clean-top:
+	rm -rf $(TOP) $(SECTOR_VIEWS)
+
+.PHONY: views-sector synth-top floorplan-top pdn-top place-top picture-top ci-top clean-top check-floorplan-top \
+  check-floorplan-top-selftest

@@ -1,0 +1,64 @@
+set design soest_tex
+set corners {slow}
+
+# floorplan
+set band_utilization 0.54
+set channel 30.0
+set core_margin 40.0
+set keepout_width_share 0.2
+set keepout_height_share 0.5
+set site CoreSite
+set scan_cell sg13g2_sdfrbp_1
+set plain_flops {sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2}
+set tie_cells {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO}
+set unscanned_clocks {jtag_tck}
+
+# blocks and memories by master, instance name and the side that their pins face
+set sector_master sector
+set sector_count 4
+set track_store {RM_IHPSG13_1P_256x64_c2_bm_bist u_track_store.* south}
+set pixel_table {RM_IHPSG13_1P_256x48_c2_bm_bist u_roi_former.* south}
+set macro_halo 4.0
+set macro_spacing 40.0
+
+# pins
+set pin_layers_horizontal {Metal3}
+set pin_layers_vertical {Metal2 Metal4}
+set south_pins {strip*}
+set west_pins {trk_* scan_* jtag_*}
+set east_pins {roi_*}
+set north_pins {clk rst_n}
+set north_pin_span 100.0
+
+# power grid
+set rail_width 0.44
+set ring_width 10.0
+set ring_spacing 3.0
+set ring_offset 4.0
+set top_strap_width 6.0
+set top_strap_pitch 90.0
+set macro_strap_width 2.2
+set macro_strap_pitch 20.0
+# feed taps on the ring's TopMetal2 sides, x and y in microns: three on the north side at a sixth, a half and
+# five sixths of its length west of the keep-out, three on the south side in the middle of the channels
+set power_taps_vdd {
+  {TopMetal2 598.70 2157.70} {TopMetal2 1716.42 2157.70} {TopMetal2 2834.14 2157.70}
+  {TopMetal2 1088.64 19.58} {TopMetal2 2152.32 19.58} {TopMetal2 3216.00 19.58}
+}
+set power_taps_vss {
+  {TopMetal2 598.70 2144.70} {TopMetal2 1716.42 2144.70} {TopMetal2 2834.14 2144.70}
+  {TopMetal2 1088.64 32.58} {TopMetal2 2152.32 32.58} {TopMetal2 3216.00 32.58}
+}
+
+# routing
+set signal_layers {Metal2 TopMetal1}
+set clock_layers {Metal2 Metal5}
+set top_signal_layer TopMetal1
+
+# placement
+set place_density 0.62
+set scan_clocks {clk trk_clk}
+set scan_chains_clk {16 17 18 19}
+set scan_chains_trk_clk {20}
+set scan_band 30.0
+set sync_first_stage {*stage\[0\]*}
