@@ -193,8 +193,13 @@ Bits 31 to 28 give the word type.
 An event on a link is a header, up to 128 clusters in ascending sensor order,
 and a trailer. Sensors 0 to 31 lie on strip layer 0 and sensors 32 to 63 on
 strip layer 1. Clusters of one sensor are consecutive. Configuration words
-are read only on sector 0's u link, and only between a trailer and the next
-header. Elsewhere they are dropped and counted as protocol errors.
+are read only on sector 0's u link, and only outside an event: between a
+trailer and the next header, and also while the link drops words after a
+reset, so that the tables can be loaded before the first event. Elsewhere
+they are dropped and count as protocol errors. A header that arrives inside
+an event ends that event with the protocol-error flag and then waits for
+admission. Words dropped while a link looks for its next header, after a
+reset, an unmask or a skip, raise no error.
 
 Event admission
 ^^^^^^^^^^^^^^^
@@ -307,8 +312,10 @@ ROI words
 
 For each event the ROI port gives two words for each track, in track index
 order, pixel layer 0 before layer 1, and then the event trailer. An event that
-is closed with an error gives only its trailer. Events leave in admission
-order.
+is closed with an error (track timeout or tables not loaded) gives only its
+trailer, with the track, ROI and point counts at 0. Events leave in admission
+order. The point count is the number of points that the merge passed to
+matching.
 
 .. list-table::
    :header-rows: 1

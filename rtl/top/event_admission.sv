@@ -56,8 +56,10 @@ module event_admission (
   logic       scan_start;
   logic       scan_end;
   logic       skip;
+  logic       flight_full;
 
-  assign blocked    = admission_stop | config_pending | (holdoff != 3'd0);
+  // the merge's event queue holds sixteen events, so no more are admitted while sixteen are in flight
+  assign blocked    = admission_stop | config_pending | (holdoff != 3'd0) | flight_full;
   assign admit      = ~scanning & ~blocked & all_offered & all_agree;
   assign scan_start = ~scanning & ~blocked & all_offered & ~all_agree;
   assign scan_end   = scanning & (scan_link == 3'd0);
@@ -163,5 +165,6 @@ module event_admission (
   end
 
   assign pipeline_empty = (in_flight == 8'd0);
+  assign flight_full    = (in_flight >= 8'd16);
 
 endmodule
