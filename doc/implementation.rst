@@ -1,0 +1,169 @@
+Implementation
+==============
+
+The design is built at two levels. The ``sector`` partition is hardened once
+and placed four times, and ``soest_tex`` holds the four copies, the top
+level's own logic and its two SRAMs. Sizes below come from the trial runs
+recorded in ``runs/``, and are replaced as later runs move them.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 16 16 34
+
+   * - level
+     - estimate
+     - cells
+     - flops
+     - source
+   * - ``sector``
+     - 17,000
+     - 14,402
+     - 4,066
+     - synthesis, run ``trial-sector``
+   * - ``soest_tex`` own
+     - 14,000
+     - 58,724
+     - 11,393
+     - synthesis, run ``trial-top``
+
+``LANES`` is 8, the planned count, and the partition comes within 15% of its
+estimate. The top level is 4.2 times its estimate. The 32 match lanes take
+about 37,000 cells: each compares both points of a cycle with its track's
+window (four 12-bit differences, two window tests, two scores and three
+19-bit key comparisons) and holds two window sets, its best keys and the copy
+for the refit, about 200 flops. The estimate left this comparator array out,
+and the limit that doubles the estimate therefore cannot hold with the
+architecture's two points a cycle. The size limit stands open with this
+cause.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 14 54
+
+   * - clock
+     - ``func``, ``bist``
+     - ``shift``
+     - sinks
+   * - ``clk``
+     - 7.352 ns
+     - 40 ns
+     - every register but those below, the SRAMs, the four partitions
+   * - ``trk_clk``
+     - 7.874 ns
+     - 40 ns
+     - the track FIFO's write side
+   * - ``jtag_tck``
+     - 40 ns
+     - 40 ns
+     - the TAP
+
+Setup uncertainty is 0.22 ns and hold uncertainty 0.05 ns in every mode,
+with derates of 5% early and late on cells and nets. The three clocks are
+asynchronous. Each crossing is bounded by one ``clk`` period with
+``set_max_delay -ignore_clock_latency`` to its capture register and has no
+hold check.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the registers. The top level's
+are the specification's: 2.9 ns on the strip links, 3.5 ns on the track port,
+3.7 ns on the ROI port, 10 ns on the TAP, and 25% of the period on scan ports
+and on every port in ``shift``.
+
+A partition's strip inputs and ready outputs connect straight to the top's
+pins on the south edge below it. Their budget is the top's 2.9 ns plus 0.4 ns
+for the top-level wire and buffer from the pin to the partition's edge,
+3.3 ns. Every other partition port runs between a register in the partition
+and one in the top level. Of the 7.132 ns that the uncertainty leaves, 4.4 ns
+is given to the top level, which has up to 2 mm of wire across the band, and
+2.7 ns to the partition's own register stage.
+
+Sector floorplan
+----------------
+
+The core outline is derived from the synthesized netlist, with flops counted
+at the scan flop's area:
+
+.. math::
+
+   A_{core} = \frac{A_{cells} + A_{macros}}{0.52}, \qquad
+   W = \sqrt{A_{core} / 1.3}, \qquad H = 1.3\,W
+
+With 415,708 um2 of cells and 285,714 um2 of SRAM this gives a core of
+1018.56 x 1323.00 um. The u bank lies in the south-west corner, mirrored so
+that its pins face north into the pairing engine, with the strip pins on the
+south edge beside it. The v bank lies above the engine with its pins facing
+south, and the geometry table along the north edge with its pins facing
+south, beside the point, configuration and admission pins. Scan pins are on
+the west edge. Macros are flush with the core edge or at least 40 um apart.
+
+The grid has Metal1 rails, Metal5 straps over each SRAM that cross its Metal4
+supply pins, and TopMetal1 straps, which are also the partition's VDD and VSS
+pins. Signals route on Metal1 to Metal5.
+
+Top floorplan
+-------------
+
+The four partitions sit in a row along the south edge with channels of
+29.76 um. The north band spans the core width, and its height is sized so
+that the top level's own cells fill it to 54%, the keep-out excluded:
+
+.. math::
+
+   H_{band} = \frac{A_{cells} + A_{macros}}{0.54 \cdot W_{core} \cdot 0.9}
+
+The factor 0.9 removes the keep-out, a fifth of the core width by half the
+band height. With 1,327,137 um2 of cells and 164,030 um2 of SRAM the band is
+729.54 um high, and the die 4304.64 x 2177.28 um. The keep-out blocks every
+layer and reaches the north and east die edges.
+
+The track store lies at the west end of the band beside the track pins, and
+the pixel table just west of the keep-out at the north edge, pins facing
+south onto the ROI rows. The ROI pins are on the east edge below the
+keep-out, the track, scan and TAP pins on the west edge, and the strip pins
+on the south edge under their partition.
+
+Power grid
+----------
+
+The core ring on TopMetal1 and TopMetal2 steps around the keep-out. The band
+has Metal1 rails and TopMetal1 straps, the top's SRAMs Metal5 straps, and
+TopMetal2 straps cover the core outside the keep-out. Each partition's
+TopMetal1 straps continue south across the margin to the ring and north
+across the channel into the band, so the south taps feed the partitions
+directly. The ring has six taps a rail, three on the north edge west of the
+keep-out and three on the south edge in the channels. They are the supply
+sources of the drop analysis.
+
+The static drop may be 2% at 1.25 times full-occupancy power, which is 1.6%
+at the workload's own power. It is shared as 1.0% for the top level and 0.6%
+for a partition, since the drops add.
+
+Scan and clock gating
+---------------------
+
+Flops are swapped for ``sg13g2_sdfrbp_1`` after the floorplan and stitched
+by location after a first global placement. A partition has four chains of
+about 1,018 flops. The top level has four chains on ``clk`` and one on
+``trk_clk``. ``scan_en`` is buffered as a tree. Clock gates are placed at
+three levels: the partition gate, unit gates and register-group gates.
+Synthesis of the partition puts 98.7% of its flops behind a gate.
+
+Flow
+----
+
+Each stage is one Tcl script that reads the last stage's database and writes
+its own, and make runs a stage again only when the content of one of its
+inputs changes. The stages are synthesis, floorplan with the scan swap,
+power grid, and placement with scan stitching, repair and detailed
+placement. The partition's views for the top level (abstract and a timing
+model per corner, each corner in a session of its own) are written from its
+placed database. The programs that run each step are listed in
+``tools/README.rst``.

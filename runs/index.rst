@@ -1,0 +1,50 @@
+Runs
+====
+
+Each row is one run of the flow. Slack is at the slow corner with 5% derates
+and 0.22 ns of setup uncertainty. Placed timing uses ideal clocks and wires
+estimated from placement. Area is the cells' and macros' area over the core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 12 10 9 9 9 9 9 9
+
+   * - run
+     - level
+     - commit
+     - stage
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+   * - trial-sector
+     - sector
+     - 3d68d7a
+     - placed
+     - 0.000 (+0.362)
+     - 0.000
+     - not run
+     - not run
+     - not run
+     - 695,356
+   * - trial-top
+     - soest_tex
+     - db681a5
+     - placed
+     - 0.000 (+0.558)
+     - 0.000
+     - not run
+     - not run
+     - not run
+     - 7,012,875
+
+Records
+-------
+
+.. toctree::
+   :maxdepth: 1
+
+   trial-sector
+   trial-top
