@@ -252,10 +252,10 @@ module config_decode (
     .value      (inject_select)
   );
 
-  // the arm bits are one-cycle pulses at the write, the bit selections stay
+  // arm bits pulse for one cycle at the write, and the bit selections stay
   assign top_inject = {inject_arm, 1'b0, inject_select[13:7], 1'b0, inject_select[6:0]};
 
-  // pixel table: the low half is held until the high half comes
+  // pixel table low half, held until the high half comes
   logic [31:0] pixel_low;
   logic        pixel_low_write;
   logic        pixel_low_clk;
@@ -286,7 +286,7 @@ module config_decode (
   assign pix_wr_addr = address[8:1];
   assign pix_wr_data = {data[8:0], pixel_low};
 
-  // broadcast: held until every sector has been ready once
+  // broadcast, held until every sector has been ready once
   logic [3:0] sector_taken;
   logic [3:0] taken_next;
 

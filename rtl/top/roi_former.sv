@@ -100,7 +100,7 @@ module roi_former (
     end
   end
 
-  // fields that wait for the table word, three cycles: phi and z low bytes, track, layer, pattern
+  // fields that wait three cycles for the table word (phi and z low bytes, track, layer, pattern)
   logic [1:0]       wait_valid;
   logic [2:0][23:0] wait_fields;
 
@@ -140,7 +140,7 @@ module roi_former (
     end
   end
 
-  // ROI word: only the low byte of each edge is sent, so the sums are formed on 8 bits
+  // only the low byte of each edge is sent, so the ROI sums are formed on 8 bits
   logic [7:0]  half_phi;
   logic [7:0]  half_z;
   logic [7:0]  phi_base;
@@ -245,7 +245,17 @@ module roi_former (
   end
 
   // ROI port
-  logic output_clk;
+  logic [47:0] queue_head;
+  logic        output_clk;
+
+  always_comb begin
+    queue_head = '0;
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      if (read_slot == 3'(e)) begin
+        queue_head = queue_entry[e];
+      end
+    end
+  end
 
   assign pop = (queued != 3'd0) & (~roi_valid | roi_ready);
 
@@ -257,7 +267,7 @@ module roi_former (
   );
 
   always_ff @(posedge output_clk) begin
-    roi_data <= queue_entry[read_slot];
+    roi_data <= queue_head;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -21,7 +21,7 @@ module track_extrapolate (
   output logic [1:0]         extrap_pattern
 );
 
-  // each track leaves as two items, pixel layer 0 then 1; the track is released with layer 1
+  // each track leaves as two items, pixel layer 0 then 1, and is released with layer 1
   logic advance;
   logic operand_valid;
   logic operand_layer;
@@ -76,11 +76,18 @@ module track_extrapolate (
     operand_radius <= second_layer ? pixel_radius[27:16] : pixel_radius[11:0];
   end
 
-  // products; z keeps only what its low byte needs
-  logic signed [24:0] phi_product;
-  logic signed [20:0] z_product;
-  logic [11:0]        product_phi_step;
-  logic [7:0]         product_z_step;
+  // the azimuth lever is taken in three 4-bit pieces and the z lever in two 6-bit halves, each with
+  // its own multiplier, so the products fit the period. z keeps only what its low byte needs.
+  logic signed [16:0] phi_low_product;
+  logic signed [16:0] phi_middle_product;
+  logic signed [16:0] phi_high_product;
+  logic signed [15:0] z_low_product;
+  logic signed [15:0] z_high_product;
+  logic [15:0]        product_phi_low;
+  logic [15:0]        product_phi_middle;
+  logic [11:0]        product_phi_high;
+  logic [15:0]        product_z_low;
+  logic [9:0]         product_z_high;
   logic [11:0]        product_phi;
   logic [7:0]         product_z0;
   logic [1:0]         product_pattern;
@@ -88,8 +95,11 @@ module track_extrapolate (
   logic               product_layer;
   logic               product_clk;
 
-  assign phi_product = operand_kappa * signed'({1'b0, operand_proj});
-  assign z_product   = operand_tanl * signed'({1'b0, operand_radius});
+  assign phi_low_product    = operand_kappa * signed'({1'b0, operand_proj[3:0]});
+  assign phi_middle_product = operand_kappa * signed'({1'b0, operand_proj[7:4]});
+  assign phi_high_product   = operand_kappa * signed'({1'b0, operand_proj[11:8]});
+  assign z_low_product      = operand_tanl * signed'({1'b0, operand_radius[5:0]});
+  assign z_high_product     = operand_tanl * signed'({1'b0, operand_radius[11:6]});
 
   clock_gate u_product_gate (
     .clk         (clk),
@@ -99,8 +109,11 @@ module track_extrapolate (
   );
 
   always_ff @(posedge product_clk) begin
-    product_phi_step <= phi_product[19:8];
-    product_z_step   <= z_product[15:8];
+    product_phi_low    <= phi_low_product[15:0];
+    product_phi_middle <= phi_middle_product[15:0];
+    product_phi_high   <= phi_high_product[11:0];
+    product_z_low      <= z_low_product;
+    product_z_high     <= z_high_product[9:0];
     product_phi      <= operand_phi;
     product_z0       <= operand_z0;
     product_pattern  <= operand_pattern;
@@ -109,7 +122,13 @@ module track_extrapolate (
   end
 
   // azimuth and z at the layer
-  logic extrap_clk;
+  logic [19:0] phi_sum;
+  logic [15:0] z_sum;
+  logic        extrap_clk;
+
+  assign phi_sum = {product_phi, 8'd0} + {product_phi_high, 8'd0}
+                 + {product_phi_middle, 4'd0} + {{4{product_phi_low[15]}}, product_phi_low};
+  assign z_sum   = {product_z0, 8'd0} + {product_z_high, 6'd0} + product_z_low;
 
   clock_gate u_extrap_gate (
     .clk         (clk),
@@ -119,8 +138,8 @@ module track_extrapolate (
   );
 
   always_ff @(posedge extrap_clk) begin
-    extrap_phi     <= product_phi + product_phi_step;
-    extrap_z       <= product_z0 + product_z_step;
+    extrap_phi     <= phi_sum[19:8];
+    extrap_z       <= z_sum[15:8];
     extrap_track   <= product_index;
     extrap_layer   <= product_layer;
     extrap_pattern <= product_pattern;

@@ -124,7 +124,7 @@ module track_refit (
     end
   end
 
-  // return buffer: kappa, phi0, low byte of z0 (all the ROI needs), tanl
+  // return buffer with kappa, phi0, tanl and the low byte of z0, which is all the ROI needs
   logic [40:0] buffer_entry [BUFFER_DEPTH];
   logic [1:0]  write_slot;
   logic [1:0]  read_slot;
@@ -216,18 +216,31 @@ module track_refit (
     operand_q1      <= coef[31:24];
   end
 
-  // products
-  logic signed [16:0] product_k0;
-  logic signed [16:0] product_k1;
-  logic signed [16:0] product_q0;
-  logic signed [16:0] product_q1;
+  // products, with each residual taken as 16 d[8:4] + d[3:0] so that every multiplier is 8 by 5 bits
+  logic signed [12:0] product_k0_high;
+  logic signed [12:0] product_k0_low;
+  logic signed [12:0] product_k1_high;
+  logic signed [12:0] product_k1_low;
+  logic signed [12:0] product_q0_high;
+  logic signed [12:0] product_q0_low;
+  logic signed [12:0] product_q1_high;
+  logic signed [12:0] product_q1_low;
   logic [11:0]        product_kappa;
   logic [11:0]        product_phi;
   logic [7:0]         product_z0;
   logic signed [8:0]  product_tanl;
   logic [1:0]         product_pattern;
   logic [4:0]         product_index;
+  logic signed [4:0]  d0_high;
+  logic signed [4:0]  d0_low;
+  logic signed [4:0]  d1_high;
+  logic signed [4:0]  d1_low;
   logic               product_clk;
+
+  assign d0_high = operand_d0[8:4];
+  assign d0_low  = signed'({1'b0, operand_d0[3:0]});
+  assign d1_high = operand_d1[8:4];
+  assign d1_low  = signed'({1'b0, operand_d1[3:0]});
 
   clock_gate u_product_gate (
     .clk         (clk),
@@ -237,10 +250,14 @@ module track_refit (
   );
 
   always_ff @(posedge product_clk) begin
-    product_k0      <= operand_k0 * operand_d0;
-    product_k1      <= operand_k1 * operand_d1;
-    product_q0      <= operand_q0 * operand_d0;
-    product_q1      <= operand_q1 * operand_d1;
+    product_k0_high <= operand_k0 * d0_high;
+    product_k0_low  <= operand_k0 * d0_low;
+    product_k1_high <= operand_k1 * d1_high;
+    product_k1_low  <= operand_k1 * d1_low;
+    product_q0_high <= operand_q0 * d0_high;
+    product_q0_low  <= operand_q0 * d0_low;
+    product_q1_high <= operand_q1 * d1_high;
+    product_q1_low  <= operand_q1 * d1_low;
     product_kappa   <= operand_kappa;
     product_phi     <= operand_phi;
     product_z0      <= operand_z0;
@@ -249,13 +266,23 @@ module track_refit (
     product_index   <= operand_index;
   end
 
-  // corrected curvature and azimuth
-  logic signed [17:0] kappa_step;
-  logic signed [17:0] phi_step;
-  logic               track_clk;
+  // corrected curvature and azimuth, with the parameter placed above the six fraction bits of the sum
+  function automatic logic [17:0] high_part(logic [12:0] product);
+    high_part = {product[12], product, 4'd0};
+  endfunction
 
-  assign kappa_step = product_k0 + product_k1;
-  assign phi_step   = product_q0 + product_q1;
+  function automatic logic [17:0] low_part(logic [12:0] product);
+    low_part = {{5{product[12]}}, product};
+  endfunction
+
+  logic [17:0] kappa_sum;
+  logic [17:0] phi_sum;
+  logic        track_clk;
+
+  assign kappa_sum = {product_kappa, 6'd0} + high_part(product_k0_high) + low_part(product_k0_low)
+                   + high_part(product_k1_high) + low_part(product_k1_low);
+  assign phi_sum   = {product_phi, 6'd0} + high_part(product_q0_high) + low_part(product_q0_low)
+                   + high_part(product_q1_high) + low_part(product_q1_low);
 
   clock_gate u_track_gate (
     .clk         (clk),
@@ -265,8 +292,8 @@ module track_refit (
   );
 
   always_ff @(posedge track_clk) begin
-    track_kappa   <= product_kappa + kappa_step[17:6];
-    track_phi     <= product_phi + phi_step[17:6];
+    track_kappa   <= kappa_sum[17:6];
+    track_phi     <= phi_sum[17:6];
     track_z0      <= product_z0;
     track_tanl    <= product_tanl;
     track_pattern <= product_pattern;
