@@ -32,3 +32,11 @@ sed -e 's|@TOP@|$1|' -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(patsubst %,'%'
 cd $$(realpath $4) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1 || { tail -n 40 run.log; exit 1; }
 grep -h "Verdict" $4/run.log
 endef
+
+SIMULATOR := poppy
+
+# $(call simulate,file list,bench top,log,run arguments)
+# four states from X, the kit's cell models without delays, its memory models functional
+define simulate
+$(SIMULATOR) sim -nospecify +define+FUNCTIONAL -f $1 --top $2 --seed 1 --threads 4 --build-threads 4 $4 > $3 2>&1
+endef
