@@ -1,0 +1,56 @@
+include = "signoff/soest_tex.limits.toml"
+design = "designs/soest_tex.json"
+
+[files]
+synth = "build/soest_tex/synth.v"
+def = "build/soest_tex/final.def"
+gds = "build/soest_tex/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+# the kit's views: the place-and-route platform's copy states its output capacitance limit in farads
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+# the kit's views: the place-and-route platform's copy states its output capacitance limit in farads
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+# the kit's views: the place-and-route platform's copy states its output capacitance limit in farads
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[macro]]
+name = "sector"
+lef = "build/sector/views/sector.lef"
+gds = "build/sector/final.gds"
+lib = { slow = "build/sector/views/sector_slow.lib", typical = "build/sector/views/sector_typ.lib", fast = "build/sector/views/sector_fast.lib" }
+report = "build/signoff/sector/report.json"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/soest_tex.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/soest_tex.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["flow/sdc/soest_tex.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[power]
+workload = "test=workload"
+# the ring's feed taps on TopMetal2, as flow/soest_tex/settings.tcl records them: three on the north side, three in the
+# channels on the south side
+sources.VDD = [["TopMetal2", 598.70, 2157.70], ["TopMetal2", 1716.42, 2157.70], ["TopMetal2", 2834.14, 2157.70],
+               ["TopMetal2", 1088.64, 19.58], ["TopMetal2", 2152.32, 19.58], ["TopMetal2", 3216.00, 19.58]]
+sources.VSS = [["TopMetal2", 598.70, 2144.70], ["TopMetal2", 1716.42, 2144.70], ["TopMetal2", 2834.14, 2144.70],
+               ["TopMetal2", 1088.64, 32.58], ["TopMetal2", 2152.32, 32.58], ["TopMetal2", 3216.00, 32.58]]
