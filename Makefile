@@ -9,6 +9,7 @@ PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF_HOME ?= /opt/signoff
 OPENROAD := openroad
+KLAYOUT := klayout
 
 include tools/tools.mk
 
@@ -23,6 +24,10 @@ DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_* sg13g2_s
 macro_lefs = $(foreach macro,$1,$(KIT)/sg13g2_sram/lef/$(macro).lef)
 # the platform's copy of a memory's Liberty can carry a capacitance limit in farads where pF are meant
 macro_libs_slow = $(foreach macro,$1,$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+CELL_LIB_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+memory_libs_fast = $(foreach macro,$1,$(KIT)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
+CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+macro_gds = $(foreach macro,$1,$(KIT)/sg13g2_sram/gds/$(macro).gds)
 
 # content stamps: a stage runs again only when the content of an input or a setting changes
 define stamp
@@ -43,6 +48,7 @@ SECTOR_RTL_DIRS := rtl/sector rtl/common
 SECTOR_RTL := $(wildcard rtl/common/*_pkg.sv rtl/sector/*_pkg.sv) rtl/sector/sector.sv
 SECTOR_RTL_ALL := $(sort $(wildcard $(addsuffix /*.sv,$(SECTOR_RTL_DIRS))))
 SECTOR_LEFS := $(TECH_LEF) $(CELL_LEF) $(call macro_lefs,$(SECTOR_MACROS))
+SECTOR_LIBS_FAST := $(CELL_LIB_FAST) $(call memory_libs_fast,$(SECTOR_MACROS))
 
 $(SECTOR)/% $(SECTOR_STAMPS)/%: export DESIGN := sector
 $(SECTOR)/% $(SECTOR_STAMPS)/%: export RESULTS := $(SECTOR)
@@ -50,6 +56,7 @@ $(SECTOR)/% $(SECTOR_STAMPS)/%: export SDC := $(SECTOR_SDC)
 $(SECTOR)/% $(SECTOR_STAMPS)/%: export NETLIST := $(SECTOR)/synth.v
 $(SECTOR)/% $(SECTOR_STAMPS)/%: export MACRO_LEFS := $(call macro_lefs,$(SECTOR_MACROS))
 $(SECTOR)/% $(SECTOR_STAMPS)/%: export LIBS_SLOW := $(CELL_LIB_SLOW) $(call macro_libs_slow,$(SECTOR_MACROS))
+$(SECTOR)/% $(SECTOR_STAMPS)/%: export LIBS_FAST := $(SECTOR_LIBS_FAST)
 
 # sector synthesis
 $(SECTOR_STAMPS)/synth: $(SECTOR_RTL_ALL) $(SECTOR_SDC) tools/synth.tcl tools/tools.mk FORCE
@@ -86,6 +93,51 @@ $(SECTOR)/3_place.odb $(SECTOR)/3_place.def $(SECTOR)/3_place.v &: $(SECTOR_STAM
 	$(call layout,flow/common/place.tcl,$(SECTOR)/logs/3_place.log)
 	cat $(SECTOR)/reports/3_place.slack.txt
 
+# sector clock tree, with setup and hold repaired at the slow and fast corners
+$(SECTOR_STAMPS)/cts: $(SECTOR)/3_place.odb $(SECTOR_SDC) flow/common/cts.tcl flow/sector/settings.tcl \
+  flow/common/libs.tcl flow/common/checks.tcl flow/common/reports.tcl $(SECTOR_LIBS_FAST) FORCE
+	$(stamp)
+
+$(SECTOR)/4_cts.odb $(SECTOR)/4_cts.def &: $(SECTOR_STAMPS)/cts
+	$(call layout,flow/common/cts.tcl,$(SECTOR)/logs/4_cts.log)
+	cat $(SECTOR)/reports/4_cts.corners.txt
+
+# sector routing, detailed only after a global route without overflow and with timing nearly met
+$(SECTOR_STAMPS)/route: $(SECTOR)/4_cts.odb $(SECTOR_SDC) flow/common/route.tcl flow/sector/settings.tcl \
+  flow/common/libs.tcl flow/common/checks.tcl flow/common/reports.tcl $(SECTOR_LIBS_FAST) FORCE
+	$(stamp)
+
+$(SECTOR)/5_route.odb $(SECTOR)/5_route.def &: $(SECTOR_STAMPS)/route
+	$(call layout,flow/common/route.tcl,$(SECTOR)/logs/5_route.log)
+	cat $(SECTOR)/reports/5_route.corners.txt
+	grep -h "GRT-9010\|^route:" $(SECTOR)/logs/5_route.log || true
+
+# sector final database, netlist and timing on extracted wires
+$(SECTOR_STAMPS)/final: $(SECTOR)/5_route.odb $(SECTOR_SDC) flow/common/finish.tcl flow/sector/settings.tcl \
+  flow/common/libs.tcl flow/common/checks.tcl flow/common/reports.tcl $(SECTOR_LIBS_FAST) FORCE
+	$(stamp)
+
+$(SECTOR)/6_final.odb $(SECTOR)/6_final.def $(SECTOR)/final.def $(SECTOR)/final.v &: $(SECTOR_STAMPS)/final
+	$(call layout,flow/common/finish.tcl,$(SECTOR)/logs/6_final.log)
+	cp $(SECTOR)/6_final.def $(SECTOR)/final.def
+	cp $(SECTOR)/6_final.v $(SECTOR)/final.v
+	cat $(SECTOR)/reports/6_final.corners.txt
+	grep -h "^final:" $(SECTOR)/logs/6_final.log
+
+# sector GDS: the routed DEF merged with the cells' and memories' layouts
+SECTOR_GDS_INPUTS := $(CELL_GDS) $(call macro_gds,$(SECTOR_MACROS))
+
+$(SECTOR_STAMPS)/gds: $(SECTOR)/final.def flow/common/gds.py $(SECTOR_GDS_INPUTS) $(PLATFORM_DIR)/sg13g2.lyt \
+  $(PLATFORM_DIR)/sg13g2.map FORCE
+	$(stamp)
+
+$(SECTOR)/final.gds: $(SECTOR_STAMPS)/gds
+	$(KLAYOUT) -zz -r flow/common/gds.py -rd def_file=$(SECTOR)/final.def -rd gds_out=$@ \
+	  -rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd "lef_files=$(SECTOR_LEFS)" -rd "gds_files=$(SECTOR_GDS_INPUTS)" \
+	  > $(SECTOR)/logs/gds.log 2>&1 || { tail -n 40 $(SECTOR)/logs/gds.log; exit 1; }
+	tail -n 3 $(SECTOR)/logs/gds.log
+
 # sector picture
 $(SECTOR_STAMPS)/picture: $(SECTOR)/3_place.def flow/common/picture.tcl FORCE
 	$(stamp)
@@ -93,6 +145,15 @@ $(SECTOR_STAMPS)/picture: $(SECTOR)/3_place.def flow/common/picture.tcl FORCE
 $(SECTOR)/reports/3_place.png: $(SECTOR_STAMPS)/picture
 	PICTURE_DEF=$(SECTOR)/3_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit flow/common/picture.tcl > $(SECTOR)/logs/picture.log 2>&1
+	test -s $@
+
+# picture of the routed sector, with its signal wires
+$(SECTOR_STAMPS)/picture_final: $(SECTOR)/final.def flow/common/picture.tcl FORCE
+	$(stamp)
+
+$(SECTOR)/reports/final.png: $(SECTOR_STAMPS)/picture_final
+	PICTURE_DEF=$(SECTOR)/final.def PICTURE=$@ PICTURE_ROUTES=1 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit flow/common/picture.tcl > $(SECTOR)/logs/picture_final.log 2>&1
 	test -s $@
 
 # sector equivalence of the placed netlist and the RTL
@@ -117,20 +178,62 @@ check-floorplan-selftest: $(SECTOR)/3_place.def
 	! $(CHECK_FLOORPLAN) $(SECTOR)/selftest/rotated.def > $(SECTOR)/selftest/rotated.txt
 	grep "FAIL .*not rotated (W)" $(SECTOR)/selftest/rotated.txt
 
+# soest_tex top level
+include flow/soest_tex.mk
+
+# own checks: scan chains flushed and outputs known after reset
+include tests/tests.mk
+
+# share of flops behind clock gates, and a netlist without gates that it must refuse
+check-gating-sector: $(SECTOR)/synth.v
+	python3 scripts/gating_share.py $< | tail -n 3
+
+check-gating-selftest: $(SECTOR)/synth.v
+	mkdir -p $(SECTOR)/selftest
+	sed 's/sg13g2_slgcp_1/sg13g2_dlhq_1/' $< > $(SECTOR)/selftest/ungated.v
+	! python3 scripts/gating_share.py $(SECTOR)/selftest/ungated.v > $(SECTOR)/selftest/ungated.txt
+	grep "^FAIL .* 0 of [0-9]* flops behind a clock gate" $(SECTOR)/selftest/ungated.txt
+
+# sign-off checks that CI runs: sources and benches, and constraints on the placed or synthesized design
+SIGNOFF := signoff
+signoff_checks = $(SIGNOFF) run signoff/$1.toml -j 4 --only $2 --out build/signoff/$1-$3 > build/logs/signoff-$1-$3.log 2>&1; \
+  status=$$?; tail -n 25 build/logs/signoff-$1-$3.log; exit $$status
+
+ci-function-sector:
+	@mkdir -p build/logs
+	@$(call signoff_checks,sector,lock$(comma)design$(comma)bench,function)
+
+ci-function-top:
+	@mkdir -p build/logs
+	@$(call signoff_checks,soest_tex,lock$(comma)design$(comma)bench,function)
+
+ci-early-sector: $(SECTOR)/3_place.def
+	@mkdir -p build/logs
+	@$(SIGNOFF) run signoff/sector.toml -j 4 --early $< --out build/signoff/sector-early > build/logs/signoff-sector-early.log 2>&1; \
+	  status=$$?; tail -n 25 build/logs/signoff-sector-early.log; exit $$status
+
+ci-early-top: $(TOP)/synth.v
+	@mkdir -p build/logs
+	@$(SIGNOFF) run signoff/soest_tex.toml -j 4 --early $< --out build/signoff/soest_tex-early > build/logs/signoff-soest_tex-early.log 2>&1; \
+	  status=$$?; tail -n 25 build/logs/signoff-soest_tex-early.log; exit $$status
+
 # targets
 synth-sector: $(SECTOR)/synth.v
 floorplan-sector: $(SECTOR)/1_floorplan.odb
 pdn-sector: $(SECTOR)/2_pdn.odb
 place-sector: $(SECTOR)/3_place.odb
+cts-sector: $(SECTOR)/4_cts.odb
+route-sector: $(SECTOR)/5_route.odb
+final-sector: $(SECTOR)/final.def $(SECTOR)/final.gds $(SECTOR)/reports/final.png
 picture-sector: $(SECTOR)/reports/3_place.png
 equiv-sector: $(SECTOR)/equiv/report.json
 
 ci-flow: synth-sector place-sector equiv-sector check-floorplan check-floorplan-selftest
-ci: ci-flow
-all: ci-flow picture-sector
+ci: ci-flow check-gating-sector check-gating-selftest scan-flush-sector scan-flush-selftest xprop-sector xprop-selftest ci-early-sector ci-early-top ci-function-sector ci-function-top
+all: ci-flow picture-sector picture-top
 
-clean:
+clean: clean-top
 	rm -rf $(SECTOR)
 
-.PHONY: all ci ci-flow clean check-floorplan check-floorplan-selftest synth-sector floorplan-sector pdn-sector \
-  place-sector picture-sector equiv-sector
+.PHONY: all ci ci-flow check-gating-sector check-gating-selftest ci-early-sector ci-early-top ci-early-top ci-function-sector ci-function-top clean check-floorplan check-floorplan-selftest synth-sector floorplan-sector pdn-sector \
+  place-sector cts-sector route-sector final-sector picture-sector equiv-sector

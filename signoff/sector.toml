@@ -62,6 +62,16 @@ name = "*"
 driver = "sg13g2_buf_2"
 load_ff = 20.0
 
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the partition has no reset synchronizer or test mux of its own; scan_mode serves the top level's reset bypass and stays a partition port so that every level has the same test ports"
+
+[[allow]]
+what = "unread_input"
+names = ["strip_v_data[26]", "strip_v_data[27]"]
+reason = "bits 27 and 26 carry nothing in any strip word; only configuration data uses them, and the v link forwards no configuration"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -13,9 +13,13 @@ proc draw {} {
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Shape Types/*" visible true
-  gui::set_display_controls "Shape Types/Routing/*" visible false
+  gui::set_display_controls "Shape Types/Routing/*" visible [info exists ::env(PICTURE_ROUTES)]
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::fit
-  save_image -resolution 1.0 $::env(PICTURE)
+  set microns_per_pixel 1.0
+  if {[info exists ::env(PICTURE_SCALE)]} {
+    set microns_per_pixel $::env(PICTURE_SCALE)
+  }
+  save_image -resolution $microns_per_pixel $::env(PICTURE)
 }
 gui::show draw false

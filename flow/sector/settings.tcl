@@ -43,3 +43,22 @@ set place_density 0.60
 set scan_chains 4
 set scan_band 30.0
 set sync_first_stage {*stage\[0\]*}
+
+# clock tree and the repairs after it, at both corners
+set timing_corners {slow fast}
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8
+set clock_buffer_distance 150
+set clock_max_skew 0.15
+# sign-off times the slow corner with 1.12 times the extracted capacitance, which took 0.18 ns off
+# the worst path, so setup repair keeps that much in hand
+set setup_margin 0.2
+set hold_margin 0.1
+
+# routing
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set global_route_slack_limit -0.1
+set antenna_margin 20
+set diode_cell sg13g2_antennanp
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

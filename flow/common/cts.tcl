@@ -1,0 +1,48 @@
+source flow/$::env(DESIGN)/settings.tcl
+set corners $timing_corners
+source flow/common/libs.tcl
+source flow/common/checks.tcl
+source flow/common/reports.tcl
+set_thread_count $::env(THREADS)
+
+read_db $::env(RESULTS)/3_place.odb
+read_constraints $::env(SDC)
+unset_case_analysis [get_ports {scan_en scan_mode}]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# tree
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_size $clock_cluster_size -distance_between_buffers $clock_buffer_distance \
+  -max_skew $clock_max_skew
+report_cts -out_file $::env(RESULTS)/reports/4_cts.tree.txt
+
+# port budgets follow the tree, so the constraints are read again
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+unset_case_analysis [get_ports {scan_en scan_mode}]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_corners 4_tree
+
+# repair at both corners
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_connect
+check_placement
+
+estimate_parasitics -placement
+check_constraints
+check_macros
+check_supplies
+report_stage 4_cts
+report_corners 4_cts
+if {[report_clocks 4_cts]} {
+  error "a memory is clocked after registers that take its read data"
+}
+
+write_db $::env(RESULTS)/4_cts.odb
+write_def $::env(RESULTS)/4_cts.def

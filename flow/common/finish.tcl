@@ -1,0 +1,45 @@
+source flow/$::env(DESIGN)/settings.tcl
+set corners $timing_corners
+source flow/common/libs.tcl
+source flow/common/checks.tcl
+source flow/common/reports.tcl
+set_thread_count $::env(THREADS)
+
+read_db $::env(RESULTS)/5_route.odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+unset_case_analysis [get_ports {scan_en scan_mode}]
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set reports $::env(RESULTS)/reports
+
+# layout checks
+global_connect
+check_placement
+check_macros
+check_supplies
+set faults [check_wiring]
+set antennas [check_antennas -report_file $reports/6_final.antenna.txt]
+drt::check_drc -output_file $reports/6_final.drc.rpt
+set file [open $reports/6_final.drc.rpt]
+set markers [regexp -all -line {^violation type:} [read $file]]
+close $file
+puts "final: $faults wiring faults, $antennas antenna violations, $markers router rule violations"
+
+# extraction drops the router's patches, so the layout is written first
+write_db $::env(RESULTS)/6_final.odb
+write_def $::env(RESULTS)/6_final.def
+write_verilog -remove_cells $fill_cells $::env(RESULTS)/6_final.v
+
+# timing on extracted wires
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+report_stage 6_final
+report_corners 6_final
+check_constraints
+if {[report_clocks 6_final]} {
+  error "a memory is clocked after registers that take its read data"
+}
+
+if {$faults || $antennas || $markers} {
+  error "the routed layout has faults"
+}
