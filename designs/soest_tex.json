@@ -104,7 +104,8 @@
       "+test=timeout",
       "+test=ecc",
       "+test=bist",
-      "+test=reset"
+      "+test=reset",
+      "+test=stall"
     ]
   },
   "spec": "doc/specification.rst",

@@ -17,6 +17,10 @@ package tex_model_pkg;
   localparam logic [15:0] ADDRESS_ROI_WINDOW = 16'h000C;
   localparam logic [15:0] ADDRESS_TOP_INJECT = 16'h0010;
   localparam logic [15:0] ADDRESS_PIXEL = 16'h2000;
+  localparam logic [15:0] ADDRESS_SECTOR_INJECT = 16'h0103;
+
+  localparam int CLUSTER_DATA_BITS = 26;
+  localparam int GEOMETRY_DATA_BITS = 57;
 
   localparam int TRACK_DATA_BITS = 57;
   localparam int PIXEL_DATA_BITS = 41;
@@ -280,6 +284,10 @@ package tex_model_pkg;
     bit pixel_armed;
     logic [17:0] pixel_inject;
     bit geometry_loaded[SECTORS][256];
+    int geometry_fault[SECTORS][256];
+    bit bank_armed[SECTORS][2];
+    bit geometry_armed[SECTORS];
+    logic [17:0] sector_inject;
     link_record previous[LINKS];
 
     // track store
@@ -313,7 +321,10 @@ package tex_model_pkg;
         pixel[w] = '0;
         pixel_fault[w] = FAULT_NONE;
         pixel_loaded[w] = 0;
-        for (int s = 0; s < SECTORS; s++) geometry_loaded[s][w] = 0;
+        for (int s = 0; s < SECTORS; s++) begin
+          geometry_loaded[s][w] = 0;
+          geometry_fault[s][w] = FAULT_NONE;
+        end
       end
       planning = 0;
       core_reset();
@@ -345,6 +356,12 @@ package tex_model_pkg;
       pixel_low = '0;
       pixel_armed = 0;
       pixel_inject = '0;
+      sector_inject = '0;
+      for (int s = 0; s < SECTORS; s++) begin
+        bank_armed[s][0] = 0;
+        bank_armed[s][1] = 0;
+        geometry_armed[s] = 0;
+      end
       for (int s = 0; s < SECTORS; s++) sectors[s].reset();
       tracks.delete();
       closed_valid = 0;
@@ -368,7 +385,10 @@ package tex_model_pkg;
       for (int w = 0; w < 256; w++) begin
         pixel_loaded[w] = 0;
         pixel_fault[w] = FAULT_NONE;
-        for (int s = 0; s < SECTORS; s++) geometry_loaded[s][w] = 0;
+        for (int s = 0; s < SECTORS; s++) begin
+          geometry_loaded[s][w] = 0;
+          geometry_fault[s][w] = FAULT_NONE;
+        end
       end
       tracks.delete();
     endfunction
@@ -604,7 +624,31 @@ package tex_model_pkg;
       // writes passed to every sector
       if (address == ADDRESS_TABLES_LOADED || address[15:8] == 8'h01 || address[15:11] == 5'b00010) begin
         for (int s = 0; s < SECTORS; s++) sectors[s].config_write(address, data);
-        if (address[15:11] == 5'b00010 && address[0]) geometry_loaded[address[10:9]][address[8:1]] = 1;
+        if (address[15:11] == 5'b00010 && address[0]) begin
+          int s;
+          int w;
+          bit on_data_bit;
+
+          s = int'(address[10:9]);
+          w = int'(address[8:1]);
+          geometry_loaded[s][w] = 1;
+          geometry_fault[s][w] = FAULT_NONE;
+          if (geometry_armed[s]) begin
+            geometry_fault[s][w] = injected_fault(sector_inject, GEOMETRY_DATA_BITS, on_data_bit);
+            if (geometry_fault[s][w] == FAULT_DOUBLE && on_data_bit) begin
+              fail("double error on a geometry data bit: the read data is not defined");
+            end
+            geometry_armed[s] = 0;
+          end
+        end
+      end
+      if (address == ADDRESS_SECTOR_INJECT) begin
+        sector_inject = data[17:0];
+        for (int s = 0; s < SECTORS; s++) begin
+          if (data[16]) bank_armed[s][0] = 1;
+          if (data[17]) bank_armed[s][1] = 1;
+          if (data[18]) geometry_armed[s] = 1;
+        end
       end
     endfunction
 
@@ -629,6 +673,58 @@ package tex_model_pkg;
         corrected_max++;
       end
       return pixel[address];
+    endfunction
+
+    // ECC faults that the sector reads for the event: an armed bank stores the event's first cluster with the
+    // injected bits, and the engine reads each cluster and the two geometry words of each sensor on both sides
+    function bit sector_faults(int s);
+      bit uncorrectable_seen;
+      bit paired[64];
+
+      uncorrectable_seen = 0;
+      if (!sectors[s].event_loaded) return 0;
+      foreach (paired[n]) paired[n] = 0;
+      foreach (sectors[s].kept[0][k]) begin
+        foreach (sectors[s].kept[1][j]) begin
+          if (sectors[s].kept[1][j].sensor == sectors[s].kept[0][k].sensor) paired[int'(sectors[s].kept[0][k].sensor)] = 1;
+        end
+      end
+
+      for (int side = 0; side < 2; side++) begin
+        bit on_data_bit;
+        int fault;
+
+        if (!bank_armed[s][side] || sectors[s].kept[side].size() == 0) continue;
+        bank_armed[s][side] = 0;
+        fault = injected_fault(sector_inject, CLUSTER_DATA_BITS, on_data_bit);
+        if (fault == FAULT_DOUBLE && on_data_bit) fail("double error on a cluster data bit: the read data is not defined");
+        if (!paired[int'(sectors[s].kept[side][0].sensor)]) fail("injected cluster on a sensor of one side only");
+        if (fault == FAULT_SINGLE) begin
+          corrected++;
+          corrected_max += 2;
+        end
+        if (fault == FAULT_DOUBLE) begin
+          uncorrectable++;
+          uncorrectable_max += 2;
+          uncorrectable_seen = 1;
+        end
+      end
+
+      for (int n = 0; n < 64; n++) begin
+        if (!paired[n]) continue;
+        for (int w = 2 * n; w <= 2 * n + 1; w++) begin
+          if (geometry_fault[s][w] == FAULT_SINGLE) begin
+            corrected++;
+            corrected_max += 2;
+            geometry_fault[s][w] = FAULT_NONE;
+          end else if (geometry_fault[s][w] == FAULT_DOUBLE) begin
+            uncorrectable++;
+            uncorrectable_max += 2;
+            uncorrectable_seen = 1;
+          end
+        end
+      end
+      return uncorrectable_seen;
     endfunction
 
     function void process_event(model_item item);
@@ -662,7 +758,7 @@ package tex_model_pkg;
           foreach (item.records[2 * s + side].body[k]) sectors[s].event_word(side, item.records[2 * s + side].body[k]);
           previous[2 * s + side] = item.records[2 * s + side];
         end
-        sectors[s].end_event(0);
+        sectors[s].end_event(sector_faults(s));
         while (sectors[s].expected.size() > 0) begin
           logic [63:0] word;
 
@@ -711,12 +807,12 @@ package tex_model_pkg;
       if (not_loaded) begin
         summary.not_loaded = 1;
         expected.push_back(event_trailer_word(item.number, 0, 1, uncorrectable_read, overflow, protocol_error,
-                                              item.mask, track_count, 0, 0));
+                                              item.mask, 0, 0, 0));
       end else if (!complete) begin
         summary.timeout = 1;
         if (timeouts < 255) timeouts++;
         expected.push_back(event_trailer_word(item.number, 1, 0, uncorrectable_read, overflow, protocol_error,
-                                              item.mask, track_count, 0, 0));
+                                              item.mask, 0, 0, 0));
       end else begin
         int read_in_event[int];
         int rois;
