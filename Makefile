@@ -196,16 +196,16 @@ check-gating-selftest: $(SECTOR)/synth.v
 
 # sign-off checks that CI runs: sources and benches, and constraints on the placed or synthesized design
 SIGNOFF := signoff
-signoff_checks = $(SIGNOFF) run signoff/$1.toml -j 4 --only $2 --out build/signoff/$1-$3 > build/logs/signoff-$1-$3.log 2>&1; \
+signoff_checks = $(SIGNOFF) run signoff/$1.toml -j 12 --only $2 --out build/signoff/$1-$3 > build/logs/signoff-$1-$3.log 2>&1; \
   status=$$?; tail -n 25 build/logs/signoff-$1-$3.log; exit $$status
 
 ci-function-sector:
 	@mkdir -p build/logs
-	@$(call signoff_checks,sector,lock$(comma)design$(comma)bench,function)
+	@$(call signoff_checks,sector,lock$(comma)design$(comma)bench$(comma)mutants,function)
 
 ci-function-top:
 	@mkdir -p build/logs
-	@$(call signoff_checks,soest_tex,lock$(comma)design$(comma)bench,function)
+	@$(call signoff_checks,soest_tex,lock$(comma)design$(comma)bench$(comma)mutants,function)
 
 ci-early-sector: $(SECTOR)/3_place.def
 	@mkdir -p build/logs
@@ -216,6 +216,25 @@ ci-early-top: $(TOP)/synth.v
 	@mkdir -p build/logs
 	@$(SIGNOFF) run signoff/soest_tex.toml -j 4 --early $< --out build/signoff/soest_tex-early > build/logs/signoff-soest_tex-early.log 2>&1; \
 	  status=$$?; tail -n 25 build/logs/signoff-soest_tex-early.log; exit $$status
+
+# whole sign-off: both levels to GDS, the command at each level, then the own checks on the final netlists.
+# Every step runs, and the target fails at the end if any of them failed.
+FINAL_NETLISTS := TEST_NETLIST_SECTOR=$(SECTOR)/final.v TEST_NETLIST_TOP=$(TOP)/final.v
+OWN_CHECKS := check-floorplan check-floorplan-top check-gating-sector scan-flush-sector scan-flush-top \
+  xprop-sector xprop-top power-figures ir-maps flat-timing
+
+signoff: $(SECTOR)/final.gds $(TOP)/final.gds
+	@mkdir -p build/logs
+	@failed=""; \
+	for level in sector soest_tex; do \
+	  $(SIGNOFF) run signoff/$$level.toml -j 12 > build/logs/signoff-$$level.log 2>&1 || failed="$$failed $$level"; \
+	  tail -n 40 build/logs/signoff-$$level.log; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check $(FINAL_NETLISTS) > build/logs/own-$$check.log 2>&1 || failed="$$failed $$check"; \
+	  echo "$$check: $$(tail -n 1 build/logs/own-$$check.log)"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # targets
 synth-sector: $(SECTOR)/synth.v
@@ -235,5 +254,5 @@ all: ci-flow picture-sector picture-top
 clean: clean-top
 	rm -rf $(SECTOR)
 
-.PHONY: all ci ci-flow check-gating-sector check-gating-selftest ci-early-sector ci-early-top ci-early-top ci-function-sector ci-function-top clean check-floorplan check-floorplan-selftest synth-sector floorplan-sector pdn-sector \
+.PHONY: signoff all ci ci-flow check-gating-sector check-gating-selftest ci-early-sector ci-early-top ci-early-top ci-function-sector ci-function-top clean check-floorplan check-floorplan-selftest synth-sector floorplan-sector pdn-sector \
   place-sector cts-sector route-sector final-sector picture-sector equiv-sector
