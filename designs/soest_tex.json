@@ -105,7 +105,8 @@
       "+test=ecc",
       "+test=bist",
       "+test=reset",
-      "+test=stall"
+      "+test=stall",
+      "+test=backlog"
     ]
   },
   "spec": "doc/specification.rst",
