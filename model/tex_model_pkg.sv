@@ -17,7 +17,6 @@ package tex_model_pkg;
   localparam logic [15:0] ADDRESS_ROI_WINDOW = 16'h000C;
   localparam logic [15:0] ADDRESS_TOP_INJECT = 16'h0010;
   localparam logic [15:0] ADDRESS_PIXEL = 16'h2000;
-  localparam logic [15:0] ADDRESS_SECTOR_INJECT = 16'h0103;
 
   localparam int CLUSTER_DATA_BITS = 26;
   localparam int GEOMETRY_DATA_BITS = 57;
