@@ -40,3 +40,8 @@ SIMULATOR := poppy
 define simulate
 $(SIMULATOR) sim -nospecify +define+FUNCTIONAL -f $1 --top $2 --seed 1 --threads 4 --build-threads 4 $4 > $3 2>&1
 endef
+
+# $(call simulate_dump,file list,bench top,log,run arguments,vcd): the same run with every signal dumped
+define simulate_dump
+$(SIMULATOR) sim -nospecify +define+FUNCTIONAL -f $1 --top $2 --seed 1 --threads 4 --build-threads 4 -vcd $5 $4 > $3 2>&1
+endef
