@@ -184,6 +184,9 @@ include flow/soest_tex.mk
 # own checks: scan chains flushed and outputs known after reset
 include tests/tests.mk
 
+# own checks: power figures of the idle, quarter and full runs, supply drop, flat timing
+include flow/power.mk
+
 # share of flops behind clock gates, and a netlist without gates that it must refuse
 check-gating-sector: $(SECTOR)/synth.v
 	python3 scripts/gating_share.py $< | tail -n 3
@@ -201,11 +204,11 @@ signoff_checks = $(SIGNOFF) run signoff/$1.toml -j 12 --only $2 --out build/sign
 
 ci-function-sector:
 	@mkdir -p build/logs
-	@$(call signoff_checks,sector,lock$(comma)design$(comma)bench$(comma)mutants,function)
+	@$(call signoff_checks,sector,lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage,function)
 
 ci-function-top:
 	@mkdir -p build/logs
-	@$(call signoff_checks,soest_tex,lock$(comma)design$(comma)bench$(comma)mutants,function)
+	@$(call signoff_checks,soest_tex,lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage,function)
 
 ci-early-sector: $(SECTOR)/3_place.def
 	@mkdir -p build/logs
