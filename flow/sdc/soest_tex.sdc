@@ -110,7 +110,14 @@ set_input_delay {*}$core 0.0 [get_ports rst_n]
 set_input_delay {*}$track 0.0 [get_ports trk_rst_n]
 set_input_delay {*}$tap 0.0 [get_ports jtag_trst_n]
 set bound 7.352
-foreach port {rst_n trk_rst_n jtag_trst_n} {
+set resets {rst_n trk_rst_n jtag_trst_n}
+if {$mode eq "shift"} {
+  # the tester holds the functional resets inactive while it shifts, and in scan mode they reach every
+  # partition flop through the bypass, a path that no shift cycle uses
+  set_case_analysis 1 [get_ports {rst_n trk_rst_n}]
+  set resets {jtag_trst_n}
+}
+foreach port $resets {
   # the reset is asserted at any time and released through a synchronizer, so its wires only need a bound
   set_max_delay $bound -ignore_clock_latency -from [get_ports $port]
   # nor has it a clock edge to hold against
