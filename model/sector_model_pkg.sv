@@ -93,7 +93,7 @@ package sector_model_pkg;
     return int'($signed(value));
   endfunction
 
-  // pairing of one sensor, slice by slice; partner[i] is the v index of u[i], or -1
+  // pairing of one sensor slice by slice, partner[i] being the v index of u[i] or -1
   function automatic void pair_sensor(input cluster_t u[16], input int nu, input cluster_t v[16], input int nv,
                                       input pair_window_t window, input int lanes, output int partner[16]);
     bit claimed[16];
@@ -268,9 +268,9 @@ package sector_model_pkg;
     return int'(word[42:35]);
   endfunction
 
-  // One sector as seen at its ports. The bench feeds the configuration writes of the cfg bus, and for every
-  // admitted event the words that each link takes after the header, through the trailer, then the words up
-  // to the next header. end_event appends the event's points and trailer to expected.
+  // one sector as seen at its ports. The bench feeds it the writes of the cfg bus and, for every admitted
+  // event, the words that each link takes after the header up to the next header. end_event then appends
+  // the event's points and trailer to expected.
   class sector_model;
     int sector;
     int lanes;
