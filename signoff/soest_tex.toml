@@ -54,3 +54,46 @@ sources.VDD = [["TopMetal2", 598.70, 2157.70], ["TopMetal2", 1716.42, 2157.70], 
                ["TopMetal2", 1088.64, 19.58], ["TopMetal2", 2152.32, 19.58], ["TopMetal2", 3216.00, 19.58]]
 sources.VSS = [["TopMetal2", 598.70, 2144.70], ["TopMetal2", 1716.42, 2144.70], ["TopMetal2", 2834.14, 2144.70],
                ["TopMetal2", 1088.64, 32.58], ["TopMetal2", 2152.32, 32.58], ["TopMetal2", 3216.00, 32.58]]
+
+# crossings between clk, trk_clk and jtag_tck, and the asynchronous resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_track_rx.u_fifo.write_gray", "u_track_rx.u_fifo.read_gray", "u_track_rx.u_fifo.write_reset", "u_track_rx.u_fifo.write_ack", "u_track_rx.u_fifo.read_request", "u_track_rx.u_fifo.read_running", "u_top_mbist.traffic_hold"]
+reason = "track FIFO: Gray-coded pointers, the reset flush request and acknowledge, and the BIST hold of the track port, each through two or three stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_jtag_tap.request", "u_jtag_tap.snapshot_request", "u_jtag_tap.snapshot_ack"]
+reason = "TAP: the BIST request level and the snapshot request and acknowledge toggles, each through two stages"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_track_rx.u_fifo.g_entry[*].value"]
+to = ["u_track_rx.u_fifo.out_data"]
+reason = "FIFO words are written a write-pointer step before the Gray pointer that makes them visible, and read only below the synchronized pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_jtag_tap.mbist_snapshot", "u_jtag_tap.status_snapshot"]
+to = ["u_jtag_tap.dr_shift"]
+reason = "snapshots are held from the clk side's acknowledge, which the TAP sees through its synchronizer before Capture-DR"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["g_sector_reset[*].u_sector_reset.stage", "u_core_reset.stage"]
+modes = ["func", "bist"]
+reason = "core reset, asserted asynchronously and released through two stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["trk_rst_n"]
+to = ["u_track_reset.stage"]
+modes = ["func", "bist"]
+reason = "track-port reset, asserted asynchronously and released through two stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["jtag_trst_n"]
+to = ["u_jtag_tap.u_tck_reset.stage"]
+reason = "TAP reset, asserted asynchronously and released through two stages on jtag_tck"
