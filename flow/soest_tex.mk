@@ -1,21 +1,23 @@
 # kit views at the typical and fast corners
 CELL_LIB_TYP := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 CELL_LIB_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-macro_libs_typ = $(foreach macro,$1,$(call kit_view,lib,$(macro)_typ_1p20V_25C.lib))
-macro_libs_fast = $(foreach macro,$1,$(call kit_view,lib,$(macro)_fast_1p32V_m55C.lib))
+macro_libs_typ = $(foreach macro,$1,$(KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
+macro_libs_fast = $(foreach macro,$1,$(KIT)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
 
 # sector views for the top: an abstract, and a timing model for each corner written in a session of its own
 SECTOR_VIEWS := $(SECTOR)/views
-SECTOR_VIEW_SOURCE := 3_place
+SECTOR_VIEW_SOURCE := 6_final
 
-$(SECTOR_VIEWS)/% $(SECTOR_STAMPS)/views: export LIBS_TYP := $(CELL_LIB_TYP) $(call macro_libs_typ,$(SECTOR_MACROS))
+SECTOR_LIBS_TYP := $(CELL_LIB_TYP) $(call macro_libs_typ,$(SECTOR_MACROS))
+
+$(SECTOR_VIEWS)/% $(SECTOR_STAMPS)/views: export LIBS_TYP := $(SECTOR_LIBS_TYP)
 $(SECTOR_VIEWS)/% $(SECTOR_STAMPS)/views: export LIBS_FAST := $(CELL_LIB_FAST) $(call macro_libs_fast,$(SECTOR_MACROS))
 $(SECTOR_VIEWS)/% $(SECTOR_STAMPS)/views: export VIEWS := $(SECTOR_VIEWS)
 $(SECTOR_VIEWS)/% $(SECTOR_STAMPS)/views: export VIEW_SDC := $(SECTOR_VIEWS)/sector.sdc
 $(SECTOR_VIEWS)/% $(SECTOR_STAMPS)/views: export VIEW_SOURCE := $(SECTOR_VIEW_SOURCE)
 
 $(SECTOR_STAMPS)/views: $(SECTOR)/$(SECTOR_VIEW_SOURCE).odb $(SECTOR_SDC) flow/common/abstract.tcl flow/sector/settings.tcl \
-  flow/common/libs.tcl flow/common/checks.tcl FORCE
+  flow/common/libs.tcl flow/common/checks.tcl $(SECTOR_LIBS_TYP) $(SECTOR_LIBS_FAST) FORCE
 	$(stamp)
 
 # the driving cell is left out, because the model would count it into every arc
@@ -45,6 +47,8 @@ $(TOP)/% $(TOP_STAMPS)/%: export NETLIST := $(TOP)/synth.v
 $(TOP)/% $(TOP_STAMPS)/%: export MACRO_LEFS := $(call macro_lefs,$(TOP_MACROS)) $(SECTOR_VIEWS)/sector.lef
 $(TOP)/% $(TOP_STAMPS)/%: export LIBS_SLOW := $(CELL_LIB_SLOW) $(call macro_libs_slow,$(TOP_MACROS)) \
   $(SECTOR_VIEWS)/sector_slow.lib
+TOP_LIBS_FAST := $(CELL_LIB_FAST) $(call macro_libs_fast,$(TOP_MACROS)) $(SECTOR_VIEWS)/sector_fast.lib
+$(TOP)/% $(TOP_STAMPS)/%: export LIBS_FAST := $(TOP_LIBS_FAST)
 
 # top synthesis
 $(TOP_STAMPS)/synth: $(TOP_RTL_ALL) $(TOP_SDC) $(TOP_VIEWS) tools/synth.tcl tools/tools.mk FORCE
@@ -82,6 +86,50 @@ $(TOP)/3_place.odb $(TOP)/3_place.def $(TOP)/3_place.v &: $(TOP_STAMPS)/place
 	$(call layout,flow/soest_tex/place.tcl,$(TOP)/logs/3_place.log)
 	cat $(TOP)/reports/3_place.slack.txt
 
+# top clock tree, with setup and hold repaired at the slow and fast corners
+$(TOP_STAMPS)/cts: $(TOP)/3_place.odb $(TOP_SDC) $(TOP_LIBS_FAST) flow/soest_tex/cts.tcl flow/soest_tex/settings.tcl \
+  flow/soest_tex/reports.tcl flow/common/libs.tcl flow/common/checks.tcl flow/common/reports.tcl FORCE
+	$(stamp)
+
+$(TOP)/4_cts.odb $(TOP)/4_cts.def &: $(TOP_STAMPS)/cts
+	$(call layout,flow/soest_tex/cts.tcl,$(TOP)/logs/4_cts.log)
+	cat $(TOP)/reports/4_cts.corners.txt $(TOP)/reports/4_cts_shift.corners.txt $(TOP)/reports/4_cts.sectors.txt
+
+# top routing, detailed only after a global route without overflow and with timing nearly met
+$(TOP_STAMPS)/route: $(TOP)/4_cts.odb $(TOP_SDC) $(TOP_LIBS_FAST) flow/soest_tex/route.tcl flow/soest_tex/settings.tcl \
+  flow/soest_tex/reports.tcl flow/common/libs.tcl flow/common/checks.tcl flow/common/reports.tcl FORCE
+	$(stamp)
+
+$(TOP)/5_route.odb $(TOP)/5_route.def &: $(TOP_STAMPS)/route
+	$(call layout,flow/soest_tex/route.tcl,$(TOP)/logs/5_route.log)
+	cat $(TOP)/reports/5_route.corners.txt $(TOP)/reports/5_route_shift.corners.txt $(TOP)/reports/5_route.sectors.txt
+	grep -h "GRT-9010\|^route:" $(TOP)/logs/5_route.log || true
+
+# top final database, netlist and timing on extracted wires
+$(TOP_STAMPS)/final: $(TOP)/5_route.odb $(TOP_SDC) $(TOP_LIBS_FAST) flow/soest_tex/finish.tcl flow/soest_tex/settings.tcl \
+  flow/soest_tex/reports.tcl flow/common/libs.tcl flow/common/checks.tcl flow/common/reports.tcl FORCE
+	$(stamp)
+
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/final.def $(TOP)/final.v &: $(TOP_STAMPS)/final
+	$(call layout,flow/soest_tex/finish.tcl,$(TOP)/logs/6_final.log)
+	cp $(TOP)/6_final.def $(TOP)/final.def
+	cp $(TOP)/6_final.v $(TOP)/final.v
+	cat $(TOP)/reports/6_final.corners.txt $(TOP)/reports/6_final_shift.corners.txt $(TOP)/reports/6_final.sectors.txt
+	grep -h "^final:" $(TOP)/logs/6_final.log
+
+# top GDS: the routed DEF merged with the cells', memories' and sectors' layouts
+TOP_GDS_INPUTS := $(CELL_GDS) $(call macro_gds,$(TOP_MACROS)) $(SECTOR)/final.gds
+
+$(TOP_STAMPS)/gds: $(TOP)/final.def flow/common/gds.py $(TOP_GDS_INPUTS) $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map FORCE
+	$(stamp)
+
+$(TOP)/final.gds: $(TOP_STAMPS)/gds
+	klayout -zz -r flow/common/gds.py -rd def_file=$(TOP)/final.def -rd gds_out=$@ \
+	  -rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd "lef_files=$(TOP_LEFS)" -rd "gds_files=$(TOP_GDS_INPUTS)" \
+	  > $(TOP)/logs/gds.log 2>&1 || { tail -n 40 $(TOP)/logs/gds.log; exit 1; }
+	tail -n 3 $(TOP)/logs/gds.log
+
 # top picture
 $(TOP_STAMPS)/picture: $(TOP)/3_place.def flow/common/picture.tcl FORCE
 	$(stamp)
@@ -89,6 +137,22 @@ $(TOP_STAMPS)/picture: $(TOP)/3_place.def flow/common/picture.tcl FORCE
 $(TOP)/reports/3_place.png: $(TOP_STAMPS)/picture
 	PICTURE_DEF=$(TOP)/3_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit flow/common/picture.tcl > $(TOP)/logs/picture.log 2>&1
+	test -s $@
+
+# picture of the routed top, with its signal wires
+$(TOP_STAMPS)/picture_final: $(TOP)/final.def flow/common/picture.tcl FORCE
+	$(stamp)
+
+$(TOP)/reports/final.png: $(TOP_STAMPS)/picture_final
+	PICTURE_DEF=$(TOP)/final.def PICTURE=$@ PICTURE_ROUTES=1 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit flow/common/picture.tcl > $(TOP)/logs/picture_final.log 2>&1
+	test -s $@
+
+# the small picture that the README shows, five microns a pixel
+doc/soest_tex_layout.png: export MACRO_LEFS := $(call macro_lefs,$(TOP_MACROS)) $(SECTOR_VIEWS)/sector.lef
+doc/soest_tex_layout.png: $(TOP_STAMPS)/picture
+	PICTURE_DEF=$(TOP)/3_place.def PICTURE=$@ PICTURE_SCALE=5.0 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit flow/common/picture.tcl > $(TOP)/logs/picture_small.log 2>&1
 	test -s $@
 
 # top floorplan rules, and a sector moved into the band that they must refuse
@@ -113,11 +177,15 @@ floorplan-top: $(TOP)/1_floorplan.odb
 pdn-top: $(TOP)/2_pdn.odb
 place-top: $(TOP)/3_place.odb
 picture-top: $(TOP)/reports/3_place.png
+cts-top: $(TOP)/4_cts.odb
+route-top: $(TOP)/5_route.odb
+final-top: $(TOP)/final.def $(TOP)/final.gds $(TOP)/reports/final.png
+readme-picture: doc/soest_tex_layout.png
 
 ci-top: place-top check-floorplan-top check-floorplan-top-selftest
 
 clean-top:
 	rm -rf $(TOP) $(SECTOR_VIEWS)
 
-.PHONY: views-sector synth-top floorplan-top pdn-top place-top picture-top ci-top clean-top check-floorplan-top \
+.PHONY: readme-picture views-sector synth-top floorplan-top pdn-top place-top cts-top route-top final-top picture-top ci-top clean-top check-floorplan-top \
   check-floorplan-top-selftest

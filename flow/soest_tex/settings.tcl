@@ -62,3 +62,29 @@ set scan_chains_clk {16 17 18 19}
 set scan_chains_trk_clk {20}
 set scan_band 30.0
 set sync_first_stage {*stage\[0\]*}
+
+# clock tree and the repairs after it, at both corners
+set timing_corners {slow fast}
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8
+# the sectors' clock pins lie up to 2.5 mm from the clock port, and the top's registers wait for the sectors'
+# own insertion delay behind them, so the tree takes long steps to reach them early
+set clock_buffer_distance 400
+set clock_max_skew 0.15
+# estimates read long nets faster than extraction does, so setup repair keeps 0.2 ns in hand
+set setup_margin 0.2
+# sign-off's spread of wire capacitance about the extracted value at the slow and fast corners
+set capacitance_spread {slow 1.12 fast 0.88}
+set hold_margin 0.1
+
+# routing
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set remote_layers {Metal5 TopMetal1}
+set global_route_slack_limit -0.1
+# the repair on extracted wires reads them without sign-off's extra capacitance at the slow corner, which
+# costs up to 0.4 ns on the late paths that long wires make, so it keeps that much in hand
+set routed_setup_margin 0.45
+set antenna_margin 20
+set diode_cell sg13g2_antennanp
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
