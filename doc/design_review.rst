@@ -46,14 +46,14 @@ it.
      - major
      - two window sets, the idle one loaded from the store and from arriving
        tracks; the latest track arrival is specified
-     - ``tb`` track_offset
+     - ``tb`` offset
    * - R5
      - Tracks of an event closed by the timeout fill a slot that is never
        freed, or shift later events onto the wrong tracks.
      - major
      - tracks carry their event number, closing frees the slot, tracks of a
        closed event are dropped and counted
-     - ``tb`` late_tracks
+     - ``tb`` timeout
    * - R6
      - BIST started in mid-traffic collides with functional accesses, and
        the all-zero words that it leaves are valid codewords.
@@ -66,18 +66,18 @@ it.
        edges after ``rst_n`` falls.
      - major
      - reset asserted asynchronously in every sector, released on an edge
-     - ``tb`` resets, ``sector_tb`` reset
+     - ``tb`` reset, ``sector_tb`` reset
    * - R8
      - The top's storage fills a 250 um band to 61 to 68%.
      - major
      - band sized from the first synthesis
-     - first synthesis, floorplan check
+     - run trial-top (band 729.54 um at 53.8%), top floorplan check
    * - R9
      - The pixel table under the keep-out leaves 6 um for its pins.
      - major
      - table west of the keep-out at full band height, pins facing the ROI
        rows
-     - top floorplan and global route
+     - top floorplan check, global route of the top
    * - R10
      - Quarter and full runs at different event rates give quarter power
        near full power.
@@ -89,7 +89,7 @@ it.
      - major
      - sector TopMetal1 straps continued across the margin to the ring and
        into the band
-     - static IR analysis at the top
+     - run power-and-timing (middle south tap 15.5 mA, drop 1.57%)
    * - R12
      - A write-back overwrites a configuration write that lands in the
        decode window, and the pixel table is never scrubbed.
@@ -112,7 +112,7 @@ it.
      - major
      - each side cleared by its own reset only, the other reset synchronized
        into a flush that acts before the cleared pointer is seen
-     - ``tb`` resets
+     - ``tb`` reset
    * - S3
      - Seven inverted check bits give an all-zero word the syndrome of a
        data column, so it is miscorrected.
@@ -125,7 +125,7 @@ it.
      - major
      - links drop words up to the next header, and admission skips the
        older event until all numbers agree
-     - ``tb`` resets
+     - ``tb`` reset
    * - S5
      - BIST requested in mid-event closes the links before the event's
        trailer, so the event never drains.

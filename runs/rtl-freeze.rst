@@ -1,0 +1,34 @@
+rtl-freeze
+==========
+
+The RTL is frozen at commit 9aa8e19. Later commits change benches, the model,
+constraints, flow scripts and documents, and no file under ``rtl/``. From
+here on an RTL change needs a reason from a report, a review or a failing
+test, and CI adds the coverage check.
+
+At the freeze the benches pass at both levels, the mutation check passes at
+both levels (sector 26 of 30 and 20 of 20, top 26 of 30 and 14 of 20), and
+coverage passes at the top (lines and branches over 90%). The measured
+outline and sizes that the limits can take in are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - sector
+     - soest_tex
+   * - die (um)
+     - 1033.92 x 1338.12
+     - 4304.64 x 2177.28
+   * - core (um)
+     - 1018.56 x 1323.00
+     - 4224.96 x 2094.12
+   * - utilization
+     - 52% placed, 54.2% routed
+     - band 53.8% placed
+   * - synthesized cells
+     - 14,399 (13,941 without buffers and ties)
+     - 58,342 (56,751 without buffers and ties)
+
+One change is already called for by a report: the idle power figure in
+``power-and-timing`` needs the partition clock gate to follow activity.
