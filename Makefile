@@ -251,7 +251,10 @@ picture-sector: $(SECTOR)/reports/3_place.png
 equiv-sector: $(SECTOR)/equiv/report.json
 
 ci-flow: synth-sector place-sector equiv-sector check-floorplan check-floorplan-selftest
-ci: ci-flow check-gating-sector check-gating-selftest scan-flush-sector scan-flush-selftest xprop-sector xprop-selftest ci-early-sector ci-early-top ci-function-sector ci-function-top
+CI_CHECKS := ci-flow check-gating-sector check-gating-selftest scan-flush-sector scan-flush-selftest xprop-sector \
+  xprop-selftest ci-early-sector ci-early-top ci-function-sector ci-function-top
+ci: $(CI_CHECKS)
+	@echo "$(words $(CI_CHECKS)) passed, 0 failed"
 all: ci-flow picture-sector picture-top
 
 clean: clean-top

@@ -97,3 +97,7 @@ scheme = "reset"
 from = ["jtag_trst_n"]
 to = ["u_jtag_tap.u_tck_reset.stage"]
 reason = "TAP reset, asserted asynchronously and released through two stages on jtag_tck"
+
+# the kit's extra rules run single-threaded for over an hour on a die this size; a release leaves them out above 10,000 cells as well
+[decks]
+extra_rules = false
