@@ -40,6 +40,47 @@ estimated from placement. Area is the cells' and macros' area over the core.
      - not run
      - 7,012,875
 
+   * - route-sector
+     - sector
+     - 42a8469
+     - routed
+     - +0.376 (extracted)
+     - 0.000
+     - +0.084
+     - 0
+     - 0
+     - 730,665
+   * - signoff-sector
+     - sector
+     - 42a8469
+     - signed off
+     - +0.187
+     - 0.000
+     - +0.072
+     - 0
+     - 0
+     - 730,665
+   * - signoff-top
+     - soest_tex
+     - 41766f5
+     - routed, sign-off run
+     - met (72 slack items)
+     - 0.000
+     - met
+     - 0
+     - not finished
+     - not recorded
+   * - power-and-timing
+     - both
+     - 61e9819
+     - own checks on the routed design
+     - +0.122 (flat)
+     - 0.000
+     - +0.058 (flat)
+     -
+     -
+     -
+
 Records
 -------
 
@@ -48,3 +89,8 @@ Records
 
    trial-sector
    trial-top
+   route-sector
+   signoff-sector
+   signoff-top
+   power-and-timing
+   rtl-freeze

@@ -80,7 +80,3 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 [power]
 workload = "test=workload"
-
-# the kit's extra rules run single-threaded for over an hour on a die this size; a release leaves them out above 10,000 cells as well
-[decks]
-extra_rules = false
