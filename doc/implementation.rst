@@ -165,5 +165,5 @@ inputs changes. The stages are synthesis, floorplan with the scan swap,
 power grid, and placement with scan stitching, repair and detailed
 placement. The partition's views for the top level (abstract and a timing
 model per corner, each corner in a session of its own) are written from its
-placed database. The programs that run each step are listed in
+routed database. The programs that run each step are listed in
 ``tools/README.rst``.

@@ -1,7 +1,7 @@
 signoff-top
 ===========
 
-The first whole sign-off run of ``soest_tex``, on the routed top of 19:35
+The first whole sign-off run of ``soest_tex`` (verdict SIGNOFF FAIL, 25 checks passed), on the routed top of 19:35
 (stages of commit 41766f5 before their last antenna and port-buffer
 changes) with the partition as a block from its routed views. It shows every
 class of miss at the top.
@@ -29,11 +29,17 @@ class of miss at the top.
      - fail: 13 of 20 in control logic; the bench has since caught two more
        (26 of 30 and 14 of 20 in a mutation-only run)
    * - drc
-     - not finished: the kit's extra rules ran single-threaded for over
-       90 minutes; the configuration now leaves them out, as a release
-       does above 10,000 cells
-   * - levels, goals, record
-     - not reached
+     - pass: no marker, main and extra rules (2.6 hours, the extra rules
+       single-threaded; the configuration now leaves them out, as a release
+       does above 10,000 cells)
+   * - goals
+     - pass: worst event latency 530 cycles against 600
+   * - levels
+     - fail in this run, which began before the partition's run passed; a
+       levels-only run afterwards passes
+   * - record
+     - error: no row in ``runs/signoff.csv``; the run was not made with
+       ``--record``
 
 The top's own drop check passed here at the workload's power with the six
 taps as sources. Its note says that a partition's power counts only as far
