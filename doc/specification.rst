@@ -312,10 +312,17 @@ four on ``clk`` and one on ``trk_clk``. No chain ends on a synchronizer's
 first stage. The TAP's registers are not scanned.
 
 Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with
-the test enable on ``scan_en``. A sector's partition gate is off while it is
-masked and not in BIST, except for its link input stage and configuration
-path. Unit gates follow each unit's activity, and register groups that share
-a write enable share a gate. At least 90% of flops are behind a gate.
+the test enable on ``scan_en``. A sector's partition gate is on while the
+partition holds work and for seven cycles after, so that the banks' read
+pipeline and error pulses can finish. Work is a bank write or list push from a
+link, a list entry, an event end, an armed error injection, a busy pairing
+engine or BIST, in a masked sector too. The link input stage, the
+configuration path and the geometry table stay on the free clock. The top's
+32 match lanes share a gate that is on while windows are written, points
+arrive, a window set is cleared or an event is handed over, and for one cycle
+after the last point. Unit gates follow each unit's activity, and register
+groups that share a write enable share a gate. At least 90% of flops are
+behind a gate.
 
 Performance
 -----------

@@ -32,3 +32,24 @@ outline and sizes that the limits can take in are:
 
 One change is already called for by a report: the idle power figure in
 ``power-and-timing`` needs the partition clock gate to follow activity.
+
+Changes after the freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - The sector's partition clock gate follows the partition's work (bank
+       writes, list pushes and entries, event ends, armed injections, a busy
+       engine, BIST) with a hold of seven cycles, in place of the mask.
+       The top's 32 match lanes get one gate that is on while windows are
+       written, points arrive, a window set is cleared or an event is handed
+       over.
+     - ``power-and-timing``: idle standard-cell power was 25.0% of full
+       against 15%. Of the idle power, 2.83 mW a partition was the tree and
+       flops under the partition gate, and 1.65 mW of the top's clock buffers
+       fed the match lanes alone.
+
+Both benches pass on the changed RTL with coverage over 90%.

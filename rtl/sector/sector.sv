@@ -65,13 +65,39 @@ module sector #(
     end
   end
 
-  // partition clock, kept on while masked only for bist and for the engine to drain
-  logic partition_clk;
-  logic partition_enable;
-  logic bist_active;
-  logic engine_busy;
+  // partition clock, on while the partition holds work and for a few cycles after
+  logic       partition_clk;
+  logic       partition_enable;
+  logic       partition_work;
+  logic [2:0] partition_hold;
+  logic       bist_active;
+  logic       engine_busy;
+  logic       u_wr_en;
+  logic       v_wr_en;
+  logic       u_push;
+  logic       v_push;
+  logic       u_list_valid;
+  logic       v_list_valid;
+  logic       u_event_done;
+  logic       v_event_done;
+  logic       u_inj_arm;
+  logic       v_inj_arm;
 
-  assign partition_enable = ~masked_q | bist_start_q | bist_active | engine_busy;
+  assign partition_work = u_wr_en | v_wr_en | u_push | v_push | u_list_valid | v_list_valid | u_event_done
+                          | v_event_done | u_inj_arm | v_inj_arm | engine_busy | bist_start_q | bist_active;
+
+  // the hold covers the banks' read pipeline and error pulses behind the last request
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partition_hold <= 3'd0;
+    end else if (partition_work) begin
+      partition_hold <= 3'd7;
+    end else if (partition_hold != 3'd0) begin
+      partition_hold <= partition_hold - 3'd1;
+    end
+  end
+
+  assign partition_enable = partition_work | (partition_hold != 3'd0);
 
   clock_gate u_partition_gate (
     .clk         (clk),
@@ -86,8 +112,6 @@ module sector #(
   logic [3:0]  time_window;
   logic [1:0]  time_shift;
   logic [63:0] inj_mask;
-  logic        u_inj_arm;
-  logic        v_inj_arm;
   logic        geo_inj_arm;
   logic        geo_wr_valid;
   logic        geo_wr_ready;
@@ -119,22 +143,16 @@ module sector #(
   );
 
   // links
-  logic        u_wr_en;
   logic [7:0]  u_wr_addr;
   logic [25:0] u_wr_data;
-  logic        u_push;
   logic [19:0] u_entry;
   logic        u_list_full;
   logic        u_list_almost_full;
-  logic        u_event_done;
-  logic        v_wr_en;
   logic [7:0]  v_wr_addr;
   logic [25:0] v_wr_data;
-  logic        v_push;
   logic [19:0] v_entry;
   logic        v_list_full;
   logic        v_list_almost_full;
-  logic        v_event_done;
 
   link_rx u_link_u (
     .clk              (clk),
@@ -195,10 +213,8 @@ module sector #(
   );
 
   // sensor lists
-  logic        u_list_valid;
   logic        u_list_ready;
   logic [31:0] u_list_data;
-  logic        v_list_valid;
   logic        v_list_ready;
   logic [31:0] v_list_data;
 

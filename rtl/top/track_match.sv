@@ -307,12 +307,33 @@ module track_match (
     end_points         <= me_points;
   end
 
-  // match lanes, one per track
+  // match lanes, one per track, clocked only while windows, points or a handover reach them
   logic [19:0] best_read [32];
+  logic        points_q;
+  logic        lanes_enable;
+  logic        lanes_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      points_q <= 1'b0;
+    end else begin
+      points_q <= |mp_valid;
+    end
+  end
+
+  // a lane's pass flags clear on the cycle after the last point, hence points_q
+  assign lanes_enable = win_wr_valid | (|set_clear) | (|mp_valid) | points_q | transfer;
+
+  clock_gate u_lanes_gate (
+    .clk         (clk),
+    .enable      (lanes_enable),
+    .test_enable (scan_en),
+    .gated_clk   (lanes_clk)
+  );
 
   for (genvar t = 0; t < 32; t++) begin : g_lane
     match_lane #(.INDEX(t)) u_lane (
-      .clk          (clk),
+      .clk          (lanes_clk),
       .rst_n        (rst_n),
       .scan_en      (scan_en),
       .win_wr_valid (win_wr_valid),
