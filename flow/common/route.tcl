@@ -30,6 +30,14 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_route.congestion_repair.rpt
 estimate_parasitics -global_routing
+
+# nets rerouted around the hold buffers can take long detours, so their drivers are repaired once more
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_route.congestion_detour.rpt
+estimate_parasitics -global_routing
 report_corners 5_route
 
 # the detailed route takes long, so a layout that misses by far stops here
