@@ -50,10 +50,10 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 workload = "test=workload"
 # the ring's feed taps on TopMetal2, as flow/soest_tex/settings.tcl records them: three on the north side, three in the
 # channels on the south side
-sources.VDD = [["TopMetal2", 598.70, 2157.70], ["TopMetal2", 1716.42, 2157.70], ["TopMetal2", 2834.14, 2157.70],
-               ["TopMetal2", 1088.64, 19.58], ["TopMetal2", 2152.32, 19.58], ["TopMetal2", 3216.00, 19.58]]
-sources.VSS = [["TopMetal2", 598.70, 2144.70], ["TopMetal2", 1716.42, 2144.70], ["TopMetal2", 2834.14, 2144.70],
-               ["TopMetal2", 1088.64, 32.58], ["TopMetal2", 2152.32, 32.58], ["TopMetal2", 3216.00, 32.58]]
+sources.VDD = [["TopMetal2", 598.94, 2157.70], ["TopMetal2", 1717.14, 2157.70], ["TopMetal2", 2835.34, 2157.70],
+               ["TopMetal2", 1089.12, 19.58], ["TopMetal2", 2153.28, 19.58], ["TopMetal2", 3217.44, 19.58]]
+sources.VSS = [["TopMetal2", 598.94, 2144.70], ["TopMetal2", 1717.14, 2144.70], ["TopMetal2", 2835.34, 2144.70],
+               ["TopMetal2", 1089.12, 32.58], ["TopMetal2", 2153.28, 32.58], ["TopMetal2", 3217.44, 32.58]]
 
 # crossings between clk, trk_clk and jtag_tck, and the asynchronous resets
 [[crossing]]

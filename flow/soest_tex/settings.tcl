@@ -42,12 +42,12 @@ set macro_strap_pitch 20.0
 # feed taps on the ring's TopMetal2 sides, x and y in microns: three on the north side at a sixth, a half and
 # five sixths of its length west of the keep-out, three on the south side in the middle of the channels
 set power_taps_vdd {
-  {TopMetal2 598.70 2157.70} {TopMetal2 1716.42 2157.70} {TopMetal2 2834.14 2157.70}
-  {TopMetal2 1088.64 19.58} {TopMetal2 2152.32 19.58} {TopMetal2 3216.00 19.58}
+  {TopMetal2 598.94 2157.70} {TopMetal2 1717.14 2157.70} {TopMetal2 2835.34 2157.70}
+  {TopMetal2 1089.12 19.58} {TopMetal2 2153.28 19.58} {TopMetal2 3217.44 19.58}
 }
 set power_taps_vss {
-  {TopMetal2 598.70 2144.70} {TopMetal2 1716.42 2144.70} {TopMetal2 2834.14 2144.70}
-  {TopMetal2 1088.64 32.58} {TopMetal2 2152.32 32.58} {TopMetal2 3216.00 32.58}
+  {TopMetal2 598.94 2144.70} {TopMetal2 1717.14 2144.70} {TopMetal2 2835.34 2144.70}
+  {TopMetal2 1089.12 32.58} {TopMetal2 2153.28 32.58} {TopMetal2 3217.44 32.58}
 }
 
 # routing
@@ -72,6 +72,8 @@ set clock_cluster_size 8
 # own insertion delay behind them, so the tree takes long steps to reach them early
 set clock_buffer_distance 400
 set clock_max_skew 0.15
+# a memory's clock leads the registers that take its read data by this much at the slow corner
+set memory_clock_lead 0.05
 # estimates read long nets faster than extraction does, so setup repair keeps 0.2 ns in hand
 set setup_margin 0.2
 # sign-off's spread of wire capacitance about the extracted value at the slow and fast corners
