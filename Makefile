@@ -220,8 +220,8 @@ ci-early-top: $(TOP)/synth.v
 	@$(SIGNOFF) run signoff/soest_tex.toml -j 4 --early $< --out build/signoff/soest_tex-early > build/logs/signoff-soest_tex-early.log 2>&1; \
 	  status=$$?; tail -n 25 build/logs/signoff-soest_tex-early.log; exit $$status
 
-# whole sign-off: both levels to GDS, the command at each level, then the own checks on the final netlists.
-# Every step runs, and the target fails at the end if any of them failed.
+# whole sign-off: both levels to GDS, the command at each level with its figures recorded in runs/signoff.csv,
+# then the own checks on the final netlists. Every step runs, and the target fails at the end if any of them failed.
 FINAL_NETLISTS := TEST_NETLIST_SECTOR=$(SECTOR)/final.v TEST_NETLIST_TOP=$(TOP)/final.v
 OWN_CHECKS := check-floorplan check-floorplan-top check-gating-sector scan-flush-sector scan-flush-top \
   xprop-sector xprop-top power-figures ir-maps flat-timing
@@ -230,7 +230,7 @@ signoff: $(SECTOR)/final.gds $(TOP)/final.gds
 	@mkdir -p build/logs
 	@failed=""; \
 	for level in sector soest_tex; do \
-	  $(SIGNOFF) run signoff/$$level.toml -j 12 > build/logs/signoff-$$level.log 2>&1 || failed="$$failed $$level"; \
+	  $(SIGNOFF) run signoff/$$level.toml -j 12 --record > build/logs/signoff-$$level.log 2>&1 || failed="$$failed $$level"; \
 	  tail -n 40 build/logs/signoff-$$level.log; \
 	done; \
 	for check in $(OWN_CHECKS); do \
