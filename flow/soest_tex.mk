@@ -155,7 +155,8 @@ doc/soest_tex_layout.png: $(TOP_STAMPS)/picture
 	  $(OPENROAD) -no_init -no_splash -exit flow/common/picture.tcl > $(TOP)/logs/picture_small.log 2>&1
 	test -s $@
 
-# top floorplan rules, and a sector moved into the band that they must refuse
+# top floorplan rules, and a sector moved into the band and a strip buffer moved out of the port rows, which they
+# must refuse
 CHECK_FLOORPLAN_TOP = python3 scripts/check_floorplan_top.py --settings flow/soest_tex/settings.tcl \
   $(addprefix --lef ,$(TOP_LEFS))
 
@@ -169,6 +170,13 @@ check-floorplan-top-selftest: $(TOP)/3_place.def
 	! cmp -s $< $(TOP)/selftest/lifted.def
 	! $(CHECK_FLOORPLAN_TOP) $(TOP)/selftest/lifted.def > $(TOP)/selftest/lifted.txt
 	grep "FAIL .*sectors in a row along the south edge" $(TOP)/selftest/lifted.txt
+	buffer=$$(sed -n 's/^ *- strip0_u_valid ( PIN strip0_u_valid ) ( \([^ ]*\) A ) .*/\1/p' $<) && test -n "$$buffer" && \
+	  sed -E "s/^( +- $$buffer sg13g2_buf_[0-9]+ .*\( [0-9]+ )[0-9]+( \) [A-Z]+ ;)/\11500000\2/" $< \
+	  > $(TOP)/selftest/unbuffered.def
+	! cmp -s $< $(TOP)/selftest/unbuffered.def
+	! $(CHECK_FLOORPLAN_TOP) $(TOP)/selftest/unbuffered.def > $(TOP)/selftest/unbuffered.txt
+	grep "FAIL .*strip pins meet only buffers in the rows under their own sector (strip0_u_valid)" \
+	  $(TOP)/selftest/unbuffered.txt
 
 # targets
 views-sector: $(SECTOR_VIEWS)/sector.lef

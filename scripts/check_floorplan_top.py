@@ -69,13 +69,14 @@ def check_sectors(check, design, macros, settings, core):
         return []
     boxes = [box_of(item, macros[master_name]) for _, item in sectors]
     names = [name for name, _ in sectors]
-    in_row = all(abs(box[1] - core[1]) < EPSILON for box in boxes)
+    limit = float(settings["channel"])
+    level = all(abs(box[1] - boxes[0][1]) < EPSILON for box in boxes)
+    in_row = level and 0.0 < boxes[0][1] - core[1] <= limit + EPSILON
     ordered = names == sorted(names, key=lambda n: [int(t) if t.isdigit() else t for t in re.split(r"(\d+)", n)])
-    check.rule(in_row and ordered, f"sectors in a row along the south edge, west to east "
+    check.rule(in_row and ordered, f"sectors in a row along the south edge, west to east, at most {limit:g} um up "
                                    f"({' '.join(f'{n}@{b[0]:.2f},{b[1]:.2f}' for n, b in zip(names, boxes))})")
     unturned = [name for name, item in sectors if item["orient"] != "N" or item["status"] not in ("FIXED", "COVER")]
     check.rule(not unturned, f"sectors fixed and unturned ({' '.join(unturned)})")
-    limit = float(settings["channel"])
     channels = [b[0] - a[2] for a, b in zip(boxes, boxes[1:])]
     check.rule(all(0.0 < c <= limit + EPSILON for c in channels),
                f"channels between sectors at most {limit:g} um ({' '.join(f'{c:.2f}' for c in channels)})")
@@ -84,8 +85,36 @@ def check_sectors(check, design, macros, settings, core):
     return boxes
 
 
+def check_port_channel(check, design, core, rows, sectors):
+    """The rows under the sectors, and a buffer there for each strip port under its own sector."""
+    top = min(box[1] for box in sectors)
+    channel = [row for row in rows if row[3] <= top + EPSILON]
+    spans = bool(channel) and min(row[0] for row in channel) <= core[0] + EPSILON and \
+        max(row[2] for row in channel) >= core[2] - EPSILON
+    check.rule(spans, f"rows under the sectors across the core ({len(channel)} rows)")
+    if not channel:
+        return
+    port_nets = {pin: net for net, ends in design["nets"].items() for instance, pin in ends if instance == "PIN"}
+    astray = []
+    count = 0
+    for name, pin in design["pins"].items():
+        match = re.match(r"strip(\d+)_", name)
+        if not match or pin["x"] is None:
+            continue
+        count += 1
+        index = int(match.group(1))
+        ends = [end for end in design["nets"].get(port_nets.get(name), []) if end[0] != "PIN"]
+        items = [design["components"][instance] for instance, _ in ends]
+        inside = [item for item in items if REPEATER.match(item["master"]) and item["x"] is not None
+                  and item["y"] < top and index < len(sectors) and sectors[index][0] <= item["x"] <= sectors[index][2]]
+        if not ends or len(inside) != len(ends):
+            astray.append(name)
+    check.rule(count and not astray, f"{count} strip pins meet only buffers in the rows under their own sector "
+                                     f"({' '.join(astray[:8])})")
+
+
 def check_band(check, design, macros, settings, core, rows, sectors, keepout):
-    band_y0 = min(row[1] for row in rows)
+    band_y0 = min(row[1] for row in rows if row[1] >= min(box[3] for box in sectors) - EPSILON)
     below = band_y0 - max(box[3] for box in sectors) if sectors else math.inf
     limit = float(settings["channel"])
     check.rule(0.0 < below <= limit + EPSILON, f"channel below the band at most {limit:g} um ({below:.2f})")
@@ -362,12 +391,15 @@ def main():
         core_y1 = max(row[3] for row in rows)
         sector_boxes = [box_of(item, sector_master) for item in design["components"].values()
                         if item["master"] == settings["sector_master"] and item["x"] is not None]
-        core = (min([core_x0] + [b[0] for b in sector_boxes]), min(b[1] for b in sector_boxes),
-                max(b[2] for b in sector_boxes), core_y1)
+        core = (min([core_x0] + [b[0] for b in sector_boxes]),
+                min([row[1] for row in rows] + [b[1] for b in sector_boxes]), max(b[2] for b in sector_boxes), core_y1)
         print(f"core {core[0]:.2f} {core[1]:.2f} {core[2]:.2f} {core[3]:.2f}, die "
               f"{design['die'][2]:.2f} x {design['die'][3]:.2f} um")
         sectors = check_sectors(check, design, macros, settings, core)
-        band = (core[0], min(row[1] for row in rows), core[2], core[3])
+        if sectors:
+            check_port_channel(check, design, core, rows, sectors)
+        sector_top = min((box[3] for box in sectors), default=core[1])
+        band = (core[0], min(row[1] for row in rows if row[1] >= sector_top - EPSILON), core[2], core[3])
         keepout = check_keepout(check, design, macros, settings, core, band, blockages, layer_types)
         band = check_band(check, design, macros, settings, core, rows, sectors, keepout)
         check_memories(check, design, macros, settings, core, band, keepout)

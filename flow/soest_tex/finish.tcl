@@ -26,22 +26,7 @@ set antennas [check_antennas -report_file $reports/6_final.antenna.txt]
 drt::check_drc -output_file $reports/6_final.drc.rpt
 set markers [regexp -all -line {^violation type:} [read [open $reports/6_final.drc.rpt]]]
 
-# A strip link runs straight from its port below the band to a sector pin, with no row for a diode, so
-# its antenna margin can only lie inside the sector. Those are counted apart; the sign-off check still
-# sees them.
-set block [ord::get_db_block]
-set straight {}
-foreach {line name} [regexp -all -inline -line {^Net: (\S+)} [read [open $reports/6_final.antenna.txt]]] {
-  set net [$block findNet $name]
-  set masters [lsort -unique [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]]
-  if {[llength [$net getBTerms]] && $masters eq [list $sector_master]} {
-    lappend straight $name
-  }
-}
 puts "final: $faults wiring faults, $antennas antenna violations, $markers router rule violations"
-if {[llength $straight]} {
-  puts "final: [llength $straight] of the antenna violations are on straight links into sectors: $straight"
-}
 
 # extraction drops the router's patches, so the layout is written first
 write_db $::env(RESULTS)/6_final.odb
@@ -75,6 +60,6 @@ if {[report_clocks 6_final]} {
   error "a memory is clocked after registers that take its read data"
 }
 
-if {$faults || $antennas > [llength $straight] || $markers} {
+if {$faults || $antennas || $markers} {
   error "the routed layout has faults"
 }

@@ -53,7 +53,8 @@ if {[dict size $sectors] != $sector_count} {
   error "[dict size $sectors] instances of $sector_master, not $sector_count"
 }
 
-# outline: the sectors in a row along the south edge, the band above them across the core
+# outline: a channel of rows along the south edge for the port buffers, the sectors in a row on it, and the
+# band above them across the core
 foreach lib [$db getLibs] {
   if {[$lib findSite $site] ne "NULL"} {
     set site_width [expr {double([[$lib findSite $site] getWidth]) / $dbu}]
@@ -69,7 +70,7 @@ set width [expr {$sector_count * $sector_width + ($sector_count - 1) * $channel_
 set keepout_share [expr {$keepout_width_share * $keepout_height_share}]
 set band_height [expr {($cell_area + $macro_area) / ($band_utilization * $width * (1 - $keepout_share))}]
 set band_height [expr {ceil($band_height / $row_height) * $row_height}]
-set height [expr {$sector_height + $channel_y + $band_height}]
+set height [expr {$channel_y + $sector_height + $channel_y + $band_height}]
 set margin_x [expr {round($core_margin / $site_width) * $site_width}]
 set margin_y [expr {round($core_margin / $row_height) * $row_height}]
 set core_x0 $margin_x
@@ -78,7 +79,8 @@ set core_x1 [expr {$margin_x + $width}]
 set core_y1 [expr {$margin_y + $height}]
 set die_x1 [expr {$core_x1 + $margin_x}]
 set die_y1 [expr {$core_y1 + $margin_y}]
-set band_y0 [expr {$core_y0 + $sector_height + $channel_y}]
+set sector_y0 [expr {$core_y0 + $channel_y}]
+set band_y0 [expr {$sector_y0 + $sector_height + $channel_y}]
 
 # the keep-out in the northeast corner, out to the die edges
 set keepout_x0 [expr {$core_x1 - round($keepout_width_share * $width / $site_width) * $site_width}]
@@ -104,7 +106,7 @@ set index 0
 foreach name [lsort -dictionary [dict keys $sectors]] {
   set inst [dict get $sectors $name]
   set x [expr {$core_x0 + $index * ($sector_width + $channel_x)}]
-  place_macro -macro_name [$inst getName] -location [list $x $core_y0] -orientation R0 -exact
+  place_macro -macro_name [$inst getName] -location [list $x $sector_y0] -orientation R0 -exact
   $inst setPlacementStatus FIRM
   incr index
 }
@@ -150,11 +152,11 @@ foreach layer [[ord::get_db_tech] getLayers] {
   }
 }
 
-# rows only in the band, clear of the keep-out and the memories; a row that touches the keep-out is cut
-# too, because its rail there would lie on the keep-out's edge
+# rows in the port channel and in the band, clear of the keep-out and the memories; a row that touches the
+# keep-out is cut too, because its rail there would lie on the keep-out's edge
 foreach row [$block getRows] {
   lassign [$row getOrigin] x y
-  if {$y < round($band_y0 * $dbu)} {
+  if {$y >= round($sector_y0 * $dbu) && $y < round($band_y0 * $dbu)} {
     odb::dbRow_destroy $row
   }
 }
@@ -170,7 +172,15 @@ foreach row [$block getRows] {
 }
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# pins: the strip links straight under their sector pins
+# the halo leaves short pieces of the channel's top two rows between the sectors, which no strap crosses
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= round($sector_y0 * $dbu) && [$box dx] < round($sector_width * $dbu)} {
+    odb::dbRow_destroy $row
+  }
+}
+
+# pins: the strip links straight under their sector pins, across the port channel
 proc ports {patterns} {
   set names {}
   foreach port [get_ports $patterns] {
@@ -181,34 +191,24 @@ proc ports {patterns} {
   }
   return $names
 }
-proc straight_pin {name edge} {
-  set bterm [$::block findBTerm $name]
-  foreach iterm [[$bterm getNet] getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] ne $::sector_master} {
+foreach name [ports $south_pins] {
+  set placed 0
+  foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+    if {$placed || [[[$iterm getInst] getMaster] getName] ne $sector_master} {
       continue
     }
     set box [$iterm getBBox]
     set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
-    set layer [[$shape getTechLayer] getName]
-    if {$edge eq "south"} {
-      set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] 0]
-    } else {
-      set location [list 0 [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
-    }
-    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
-    return
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    place_pin -pin_name $name -layer [[$shape getTechLayer] getName] -location [list $x 0] -force_to_die_boundary
+    set placed 1
   }
-  error "$name reaches no sector pin"
-}
-foreach name [ports $south_pins] {
-  straight_pin $name south
+  if {!$placed} {
+    error "$name reaches no sector pin"
+  }
 }
 
-# the first sector's scan pins straight west of it, the others' from the band
-for {set bit 0} {$bit < 4} {incr bit} {
-  straight_pin "scan_in\[$bit\]" west
-  straight_pin "scan_out\[$bit\]" west
-}
+# the other pins in groups along their edges beside the band, where their buffers stand
 set_io_pin_constraint -pin_names [ports $west_pins] -region left:$band_y0-$core_y1
 set_io_pin_constraint -pin_names [ports $east_pins] -region right:$band_y0-$keepout_y0
 set centre [expr {($core_x0 + $core_x1) / 2}]

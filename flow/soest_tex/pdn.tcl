@@ -109,6 +109,12 @@ foreach inst [$block getInsts] {
         set y0 [expr {$origin_y + [microns [$box yMin]]}]
         set y1 [expr {$origin_y + [microns [$box yMax]]}]
         draw $net TopMetal1 $x0 $south_end $x1 [expr {$y0 + $overlap}]
+
+        # in the band a strap is wider than the pin, as it carries the band's current from the north taps
+        set middle [expr {($x0 + $x1) / 2}]
+        set half [expr {max($x1 - $x0, $band_strap_width) / 2}]
+        set x0 [expr {$middle - $half}]
+        set x1 [expr {$middle + $half}]
         # below the keep-out a strap ends just short of it, and beside it short of the step's upright part
         if {$x1 + $spacing <= $step_x0} {
           set end $north_end
@@ -126,7 +132,9 @@ foreach inst [$block getInsts] {
 # vias from the drawn wires to the rails, the memories' straps, the ring and the TopMetal2 straps
 pdngen -reset
 define_pdn_grid -existing -name joins
-add_pdn_connect -grid joins -layers {Metal1 TopMetal1}
+# a rail draws little current, so its stack to a wide strap stays as narrow as to a pin's width, which keeps
+# Metal2 to Metal5 open for signals under the strap
+add_pdn_connect -grid joins -layers {Metal1 TopMetal1} -max_columns 5
 add_pdn_connect -grid joins -layers {Metal5 TopMetal1}
 add_pdn_connect -grid joins -layers {TopMetal1 TopMetal2}
 pdngen

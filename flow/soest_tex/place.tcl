@@ -46,21 +46,36 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 global_placement -density $place_density
 source flow/soest_tex/scan_stitch.tcl
 
-# ports wired straight to a sector below the band keep their wire, as the sector registers them and no
-# buffer could stand near them
-set band_y0 [tcl::mathfunc::min {*}[lmap row [[ord::get_db_block] getRows] {[$row getBBox] yMin}]]
-foreach bterm [[ord::get_db_block] getBTerms] {
-  lassign [[$bterm getBBox] yMin] y
-  if {[$bterm getSigType] eq "SIGNAL" && $y < $band_y0} {
-    set_dont_touch [get_nets [[$bterm getNet] getName]]
-  }
-}
-
 # the scan enable is free while buffers are chosen, so that it gets a port buffer and a tree, and held
 # where timing steers the placement and in the reports, as free it would time shift paths across clocks
 unset_case_analysis [get_ports scan_en]
 buffer_ports
 set_case_analysis 0 [get_ports scan_en]
+
+# ports that the buffering skips, as they are held by case analysis, get one buffer of their own
+set buffer_master [get_lib_cells */sg13g2_buf_2]
+set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+set added 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set cell [lindex [get_lib_cells -quiet */[[[$iterm getInst] getMaster] getName]] 0]
+    if {$cell eq "" || !([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    set name port_[string map {[ _ ] {}} [$bterm getName]]
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell $buffer_master -buffer_name $name -net_name $name
+    incr added
+  }
+}
+puts "place: $added more port buffers"
+
 global_placement -timing_driven -density $place_density
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement

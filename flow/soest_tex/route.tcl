@@ -20,17 +20,27 @@ set block [ord::get_db_block]
 
 # Sector inputs on the sides, beside the channels and margins, have no row near them for a diode, so their
 # nets run on the two upper signal layers, which join the diode in the band before they are etched, and
-# drop to the pin in a short stack.
-set band_y0 [tcl::mathfunc::min {*}[lmap row [$block getRows] {[$row getBBox] yMin}]]
+# drop to the pin in a short stack. Inputs on the south edge have the port channel's rows beside them.
+set sector_y1 [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq $sector_master ? [[$inst getBBox] yMax] : "Inf"}
+}]]
+set band_y0 [tcl::mathfunc::min {*}[lmap row [$block getRows] {
+  expr {[[$row getBBox] yMin] >= $sector_y1 ? [[$row getBBox] yMin] : "Inf"}
+}]]
+set channel_row_y [tcl::mathfunc::max {*}[lmap row [$block getRows] {
+  expr {[[$row getBBox] yMax] < $sector_y1 ? [[$row getBBox] yMin] : 0}
+}]]
 set remote {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sector_master} {
     continue
   }
+  set box [$inst getBBox]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
+    set side [expr {[[$iterm getBBox] yMin] > [$box yMin] && [[$iterm getBBox] yMax] < [$box yMax]}]
     if {$net ne "NULL" && [$iterm isInputSignal] && [$iterm getSigType] eq "SIGNAL" &&
-        ![llength [$net getBTerms]] && [[$iterm getBBox] yMax] < [[$inst getBBox] yMax]} {
+        ![llength [$net getBTerms]] && $side} {
       lappend remote [$net getName]
     }
   }
@@ -49,8 +59,7 @@ report_sectors 5_global
 
 # A sector's pins meet its inner wires only in the GDS, where the stricter antenna deck counts no driver
 # that a higher metal joins, so a diode stands beside each sector input and beside each gate that a sector
-# drives. Pins wired straight to a port have no row near them. The diodes come before the repairs, which
-# then time the nets with them.
+# drives. The diodes come before the repairs, which then time the nets with them.
 global_route -start_incremental
 set diode_master [[ord::get_db] findMaster $diode_cell]
 set diodes 0
@@ -74,7 +83,8 @@ foreach inst [$block getInsts] {
     }
     if {[$iterm isInputSignal]} {
       set box [$iterm getBBox]
-      add_diode $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [tcl::mathfunc::max [$box yMax] $band_y0]
+      set y [expr {[$box yMin] > [[$inst getBBox] yMin] ? max([$box yMax], $band_y0) : $channel_row_y}]
+      add_diode $iterm [expr {([$box xMin] + [$box xMax]) / 2}] $y
     } elseif {[$iterm isOutputSignal]} {
       foreach load [$net getITerms] {
         if {[$load isInputSignal] && [$load getInst] ne $inst} {
@@ -149,7 +159,8 @@ detailed_route -output_drc $reports/5_route.drc.rpt -verbose 1
 
 # repair on extracted wires, whose capacitance the estimates read low on long nets
 repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+  -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
+  -design_args [list -cap_margin $routed_cap_margin]
 set antennas [check_antennas -report_file $reports/5_route.antenna.txt]
 puts "route: $antennas antenna violations"
 

@@ -37,16 +37,17 @@ set ring_spacing 3.0
 set ring_offset 4.0
 set top_strap_width 6.0
 set top_strap_pitch 90.0
+set band_strap_width 6.0
 set macro_strap_width 2.2
 set macro_strap_pitch 20.0
 # feed taps on the ring's TopMetal2 sides, x and y in microns: three on the north side at a sixth, a half and
 # five sixths of its length west of the keep-out, three on the south side in the middle of the channels
 set power_taps_vdd {
-  {TopMetal2 598.94 2157.70} {TopMetal2 1717.14 2157.70} {TopMetal2 2835.34 2157.70}
+  {TopMetal2 598.94 2184.16} {TopMetal2 1717.14 2184.16} {TopMetal2 2835.34 2184.16}
   {TopMetal2 1089.12 19.58} {TopMetal2 2153.28 19.58} {TopMetal2 3217.44 19.58}
 }
 set power_taps_vss {
-  {TopMetal2 598.94 2144.70} {TopMetal2 1717.14 2144.70} {TopMetal2 2835.34 2144.70}
+  {TopMetal2 598.94 2171.16} {TopMetal2 1717.14 2171.16} {TopMetal2 2835.34 2171.16}
   {TopMetal2 1089.12 32.58} {TopMetal2 2153.28 32.58} {TopMetal2 3217.44 32.58}
 }
 
@@ -87,6 +88,8 @@ set global_route_slack_limit -0.1
 # the repair on extracted wires reads them without sign-off's extra capacitance at the slow corner, which
 # costs up to 0.4 ns on the late paths that long wires make, so it keeps that much in hand
 set routed_setup_margin 0.45
+# and for the same reason its capacitance limits keep sign-off's 12% in hand at that corner
+set routed_cap_margin 12
 set antenna_margin 20
 set diode_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
