@@ -96,8 +96,8 @@ at the scan flop's area:
    A_{core} = \frac{A_{cells} + A_{macros}}{0.52}, \qquad
    W = \sqrt{A_{core} / 1.3}, \qquad H = 1.3\,W
 
-With 415,708 um2 of cells and 285,714 um2 of SRAM this gives a core of
-1018.56 x 1323.00 um. The u bank lies in the south-west corner, mirrored so
+With 416,437 um2 of cells and 285,714 um2 of SRAM this gives a core of
+1019.04 x 1323.00 um. The u bank lies in the south-west corner, mirrored so
 that its pins face north into the pairing engine, with the strip pins on the
 south edge beside it. The v bank lies above the engine with its pins facing
 south, and the geometry table along the north edge with its pins facing
@@ -111,8 +111,10 @@ pins. Signals route on Metal1 to Metal5.
 Top floorplan
 -------------
 
-The four partitions sit in a row along the south edge with channels of
-29.76 um. The north band spans the core width, and its height is sized so
+The four partitions sit in a row with channels of 29.76 um between them,
+on a channel of 26.46 um along the core's south edge. That channel's rows
+hold the strip ports' buffers and the antenna diodes of the partitions'
+south pins. The north band spans the core width, and its height is sized so
 that the top level's own cells fill it to 54%, the keep-out excluded:
 
 .. math::
@@ -120,8 +122,8 @@ that the top level's own cells fill it to 54%, the keep-out excluded:
    H_{band} = \frac{A_{cells} + A_{macros}}{0.54 \cdot W_{core} \cdot 0.9}
 
 The factor 0.9 removes the keep-out, a fifth of the core width by half the
-band height. With 1,327,137 um2 of cells and 164,030 um2 of SRAM the band is
-729.54 um high, and the die 4304.64 x 2177.28 um. The keep-out blocks every
+band height. With 1,329,578 um2 of cells and 164,030 um2 of SRAM the band is
+729.54 um high, and the die 4306.56 x 2203.74 um. The keep-out blocks every
 layer and reaches the north and east die edges.
 
 The track store lies at the west end of the band beside the track pins, and
@@ -134,11 +136,12 @@ Power grid
 ----------
 
 The core ring on TopMetal1 and TopMetal2 steps around the keep-out. The band
-has Metal1 rails and TopMetal1 straps, the top's SRAMs Metal5 straps, and
+and the port channel have Metal1 rails, the top's SRAMs Metal5 straps, and
 TopMetal2 straps cover the core outside the keep-out. Each partition's
-TopMetal1 straps continue south across the margin to the ring and north
-across the channel into the band, so the south taps feed the partitions
-directly. The ring has six taps a rail, three on the north edge west of the
+TopMetal1 straps continue south across the port channel and margin to the
+ring, so the south taps feed the partitions directly, and north into the
+band. There they widen to 6 um, as they carry the band's current from the
+north taps. The ring has six taps a rail, three on the north edge west of the
 keep-out and three on the south edge in the channels. They are the supply
 sources of the drop analysis.
 
