@@ -77,10 +77,12 @@ are the specification's: 2.9 ns on the strip links, 3.5 ns on the track port,
 3.7 ns on the ROI port, 10 ns on the TAP, and 25% of the period on scan ports
 and on every port in ``shift``.
 
-A partition's strip inputs and ready outputs connect straight to the top's
-pins on the south edge below it. Their budget is the top's 2.9 ns plus 0.4 ns
-for the top-level wire and buffer from the pin to the partition's edge,
-3.3 ns. Every other partition port runs between a register in the partition
+A partition's strip inputs and ready outputs pass through one port buffer in
+the channel below it to the top's pins on the south edge. Their budget is the
+top's 2.9 ns plus 0.4 ns for the top-level wire and buffer from the pin to the
+partition's edge, 3.3 ns. Hold repair at the top can add delay cells to a
+strip input beyond those 0.4 ns, which the partition's own timing does not
+see, so flat timing across both levels is the check for these paths. Every other partition port runs between a register in the partition
 and one in the top level. Of the 7.132 ns that the uncertainty leaves, 4.4 ns
 is given to the top level, which has up to 2 mm of wire across the band, and
 2.7 ns to the partition's own register stage.
