@@ -51,5 +51,11 @@ Changes after the freeze
        against 15%. Of the idle power, 2.83 mW a partition was the tree and
        flops under the partition gate, and 1.65 mW of the top's clock buffers
        fed the match lanes alone.
+   * - The TAP's core-side snapshot is taken afresh in the first cycle
+       after ``rst_n``.
+     - A failing bench check: after a core-only reset, STATUS read back the
+       stale pre-reset counters whenever an even number of STATUS or
+       MBIST_STAT loads had gone before, because the snapshot registers
+       have no reset and the request toggle kept its parity.
 
 Both benches pass on the changed RTL with coverage over 90%.

@@ -116,6 +116,7 @@ module jtag_tap (
   // snapshot on the core clock
   logic        request_core;
   logic        snapshot_ack;
+  logic        snapshot_fresh;
   logic        snapshot_enable;
   logic        snapshot_clk;
   logic [63:0] status_snapshot;
@@ -128,15 +129,19 @@ module jtag_tap (
     .q     (request_core)
   );
 
+  // the snapshot registers have no reset, so the first cycle after rst_n takes the cleared counters,
+  // whichever way the request toggle stands
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      snapshot_ack <= 1'b0;
+      snapshot_ack   <= 1'b0;
+      snapshot_fresh <= 1'b1;
     end else begin
-      snapshot_ack <= request_core;
+      snapshot_ack   <= request_core;
+      snapshot_fresh <= 1'b0;
     end
   end
 
-  assign snapshot_enable = request_core ^ snapshot_ack;
+  assign snapshot_enable = (request_core ^ snapshot_ack) | snapshot_fresh;
 
   clock_gate u_snapshot_gate (
     .clk         (clk),
