@@ -148,10 +148,10 @@ $(TOP)/reports/final.png: $(TOP_STAMPS)/picture_final
 	  $(OPENROAD) -no_init -no_splash -exit flow/common/picture.tcl > $(TOP)/logs/picture_final.log 2>&1
 	test -s $@
 
-# the small picture that the README shows, five microns a pixel
+# the small picture of the routed top that the README shows, five microns a pixel
 doc/soest_tex_layout.png: export MACRO_LEFS := $(call macro_lefs,$(TOP_MACROS)) $(SECTOR_VIEWS)/sector.lef
-doc/soest_tex_layout.png: $(TOP_STAMPS)/picture
-	PICTURE_DEF=$(TOP)/3_place.def PICTURE=$@ PICTURE_SCALE=5.0 QT_QPA_PLATFORM=offscreen \
+doc/soest_tex_layout.png: $(TOP_STAMPS)/picture_final
+	PICTURE_DEF=$(TOP)/final.def PICTURE=$@ PICTURE_ROUTES=1 PICTURE_SCALE=5.0 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit flow/common/picture.tcl > $(TOP)/logs/picture_small.log 2>&1
 	test -s $@
 
