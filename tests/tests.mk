@@ -86,9 +86,11 @@ xprop-top: $(TEST_NETLIST_TOP) $(TEST_NETLIST_SECTOR) $(TOP_RTL_ALL) $(SECTOR_RT
 	$(call bench,$(TESTS)/xprop/top,netlist,soest_tex_xprop_tb,$(TOP_MODELS) $(TEST_NETLIST_TOP) \
 	  $(TEST_NETLIST_SECTOR) tests/xprop/soest_tex_xprop_tb.sv)
 
-# one control register without reset, in copies of the RTL and of the sector netlist: each run must fail
+# one control register without reset, in copies of the RTL and of the sector netlist: each run must fail.
+# In the netlist it is the point valid itself, since the partition clock stays off after reset and an
+# unknown further in would never reach a port.
 XPROP_SELFTEST := $(TESTS)/xprop/selftest
-UNRESET_FLOP := u_engine.u_points.u_memory.count[0]
+UNRESET_FLOP := u_engine.u_points.pt_valid
 
 xprop-selftest: $(TEST_NETLIST_SECTOR) $(SECTOR_RTL_ALL) $(TOP_RTL_ALL) tests/xprop/sector_xprop_tb.sv \
   tests/xprop/soest_tex_xprop_tb.sv tests/xprop/drop_reset.py
