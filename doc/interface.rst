@@ -532,7 +532,8 @@ names select ``BYPASS``. The TAP has no boundary-scan register.
      - tracks stored (wraps)
 
 ``MBIST_STAT`` is read through the same snapshot, taken when ``MBIST_STAT``
-is loaded.
+is loaded. ``rst_n`` also renews the snapshot, so a STATUS or MBIST_STAT
+register read after it without a new instruction shows the cleared values.
 
 Where requests meet
 -------------------

@@ -80,6 +80,26 @@ estimated from placement. Area is the cells' and macros' area over the core.
      -
      -
      -
+   * - signoff-clean
+     - sector
+     - 6de581d
+     - clean build, signed off
+     - +0.195
+     - 0.000
+     - +0.049
+     - 0
+     - 0
+     - 736,228
+   * - signoff-clean
+     - soest_tex
+     - 6de581d
+     - clean build, sign-off run
+     - +0.208
+     - 0.000
+     - +0.106
+     - 0
+     - 0
+     - 1,641,340 (top level's own)
 
 Records
 -------
@@ -94,3 +114,4 @@ Records
    signoff-top
    power-and-timing
    rtl-freeze
+   signoff-clean
