@@ -62,6 +62,27 @@ Sign-off
      - 99.6%, 98.6%
      - 99.2%, 97.6%
 
+From the top's report:
+
+.. code-block:: text
+
+   OPEN  size         1 of 2 items passed, 25 s
+           fail cells: 56192 cells (at most 42000), buffers and ties aside; 28000 planned
+   PASS  crossings    11 of 11 items passed, 382 s
+   PASS  electrical   28 of 28 items passed, 421 s
+   PASS  slack        72 of 72 items passed, 440 s
+   PASS  ir           2 of 2 items passed, 1523 s
+   PASS  mutants      2 of 2 items passed, 1530 s
+   PASS  lvs          12 of 12 items passed, 1968 s
+   PASS  drc          3 of 3 items passed, 2175 s
+   SIGNOFF OPEN soest_tex (not signed off): 29 passed; open: size; not applicable: frozen, rebuilt, faults, record
+
+and the partition's last line:
+
+.. code-block:: text
+
+   SIGNOFF PASS sector: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
 Before and after at the top:
 
 .. list-table::
