@@ -89,7 +89,7 @@ it.
      - major
      - sector TopMetal1 straps continued across the margin to the ring and
        into the band
-     - run power-and-timing (middle south tap 15.5 mA, drop 1.57%)
+     - run signoff-clean (middle south tap 12.4 mA, drop 1.25%)
    * - R12
      - A write-back overwrites a configuration write that lands in the
        decode window, and the pixel table is never scrubbed.
