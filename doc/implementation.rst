@@ -158,8 +158,10 @@ Flops are swapped for ``sg13g2_sdfrbp_1`` after the floorplan and stitched
 by location after a first global placement. A partition has four chains of
 about 1,018 flops. The top level has four chains on ``clk`` and one on
 ``trk_clk``. ``scan_en`` is buffered as a tree. Clock gates are placed at
-three levels: the partition gate, unit gates and register-group gates.
-Synthesis of the partition puts 98.7% of its flops behind a gate.
+three levels: the partition gate (at the top, the match lanes' gate), unit
+gates and register-group gates. Synthesis puts 98.6% of the partition's
+flops and 96.9% of the top level's own behind a gate (run
+``signoff-clean``).
 
 Flow
 ----
