@@ -156,6 +156,13 @@ $(SECTOR)/reports/final.png: $(SECTOR_STAMPS)/picture_final
 	  $(OPENROAD) -no_init -no_splash -exit flow/common/picture.tcl > $(SECTOR)/logs/picture_final.log 2>&1
 	test -s $@
 
+# the small picture of the routed sector that the documents show, two microns a pixel
+doc/sector_layout.png: export MACRO_LEFS := $(call macro_lefs,$(SECTOR_MACROS))
+doc/sector_layout.png: $(SECTOR_STAMPS)/picture_final
+	PICTURE_DEF=$(SECTOR)/final.def PICTURE=$@ PICTURE_ROUTES=1 PICTURE_SCALE=2.0 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit flow/common/picture.tcl > $(SECTOR)/logs/picture_small.log 2>&1
+	test -s $@
+
 # sector equivalence of the placed netlist and the RTL
 $(SECTOR_STAMPS)/equiv: $(SECTOR)/3_place.v $(SECTOR)/synth.v $(SECTOR_RTL_ALL) tools/equiv.yaml tools/drop_ports.py \
   tools/tools.mk FORCE
@@ -248,6 +255,7 @@ cts-sector: $(SECTOR)/4_cts.odb
 route-sector: $(SECTOR)/5_route.odb
 final-sector: $(SECTOR)/final.def $(SECTOR)/final.gds $(SECTOR)/reports/final.png
 picture-sector: $(SECTOR)/reports/3_place.png
+document-pictures: doc/sector_layout.png doc/soest_tex_layout.png
 equiv-sector: $(SECTOR)/equiv/report.json
 
 ci-flow: synth-sector place-sector equiv-sector check-floorplan check-floorplan-selftest

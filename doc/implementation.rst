@@ -110,6 +110,12 @@ The grid has Metal1 rails, Metal5 straps over each SRAM that cross its Metal4
 supply pins, and TopMetal1 straps, which are also the partition's VDD and VSS
 pins. Signals route on Metal1 to Metal5.
 
+.. image:: sector_layout.png
+   :alt: routed sector: the u bank at the south-west corner, the v bank in the middle and the geometry table at the north edge, strip pins on the south edge
+
+The picture shows the routed partition of run ``signoff-clean``, made by
+``make document-pictures``.
+
 Top floorplan
 -------------
 
