@@ -6,6 +6,7 @@
     "rtl/common/cluster_bank.sv",
     "rtl/common/march_engine.sv",
     "rtl/common/reset_sync.sv",
+    "rtl/common/secded_pkg.sv",
     "rtl/common/secded_decode.sv",
     "rtl/common/secded_encode.sv",
     "rtl/common/sync_bit.sv",

@@ -1,6 +1,6 @@
 module secded_decode #(
   parameter int DATA_W = 26,
-  localparam int CHECK_W = (DATA_W > 26) ? 7 : 6
+  localparam int CHECK_W = secded_pkg::check_width(DATA_W)
 ) (
   input  logic [DATA_W+CHECK_W-1:0] word,
   output logic [DATA_W-1:0]         data,
@@ -8,37 +8,7 @@ module secded_decode #(
   output logic                      uncorrectable
 );
 
-  localparam logic [CHECK_W-1:0] INVERTED = CHECK_W'(2'b11);
-
-  function automatic int weight_of(int value);
-    weight_of = 0;
-    for (int position = 0; position < CHECK_W; position++) begin
-      weight_of += (value >> position) & 1;
-    end
-  endfunction
-
-  // columns of weight 3, then 5, then 7, each weight in ascending value
-  function automatic logic [DATA_W*CHECK_W-1:0] data_columns();
-    int found;
-    found = 0;
-    data_columns = '0;
-    for (int weight = 3; weight <= CHECK_W; weight += 2) begin
-      for (int value = 1; value < (1 << CHECK_W); value++) begin
-        if (found < DATA_W && weight_of(value) == weight) begin
-          data_columns[found*CHECK_W +: CHECK_W] = CHECK_W'(value);
-          found++;
-        end
-      end
-    end
-  endfunction
-
-  localparam logic [DATA_W*CHECK_W-1:0] COLUMNS = data_columns();
-
-  function automatic logic [DATA_W-1:0] row_mask(int check_index);
-    for (int index = 0; index < DATA_W; index++) begin
-      row_mask[index] = COLUMNS[index*CHECK_W + check_index];
-    end
-  endfunction
+  localparam logic [CHECK_W-1:0] INVERTED = CHECK_W'(secded_pkg::inverted());
 
   logic [DATA_W-1:0]  stored_data;
   logic [CHECK_W-1:0] stored_check;
@@ -51,13 +21,13 @@ module secded_decode #(
 
   // syndrome
   for (genvar i = 0; i < CHECK_W; i++) begin : g_syndrome
-    localparam logic [DATA_W-1:0] ROW = row_mask(i);
+    localparam logic [DATA_W-1:0] ROW = DATA_W'(secded_pkg::row(DATA_W, i));
     assign syndrome[i] = stored_check[i] ^ (^(stored_data & ROW));
   end
 
   // single-bit match
   for (genvar j = 0; j < DATA_W; j++) begin : g_data_flip
-    localparam logic [CHECK_W-1:0] COLUMN = COLUMNS[j*CHECK_W +: CHECK_W];
+    localparam logic [CHECK_W-1:0] COLUMN = CHECK_W'(secded_pkg::column(DATA_W, j));
     assign data_flip[j] = (syndrome == COLUMN);
   end
 

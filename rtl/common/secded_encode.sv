@@ -1,47 +1,17 @@
 module secded_encode #(
   parameter int DATA_W = 26,
-  localparam int CHECK_W = (DATA_W > 26) ? 7 : 6
+  localparam int CHECK_W = secded_pkg::check_width(DATA_W)
 ) (
   input  logic [DATA_W-1:0]         data,
   output logic [DATA_W+CHECK_W-1:0] word
 );
 
-  localparam logic [CHECK_W-1:0] INVERTED = CHECK_W'(2'b11);
-
-  function automatic int weight_of(int value);
-    weight_of = 0;
-    for (int position = 0; position < CHECK_W; position++) begin
-      weight_of += (value >> position) & 1;
-    end
-  endfunction
-
-  // columns of weight 3, then 5, then 7, each weight in ascending value
-  function automatic logic [DATA_W*CHECK_W-1:0] data_columns();
-    int found;
-    found = 0;
-    data_columns = '0;
-    for (int weight = 3; weight <= CHECK_W; weight += 2) begin
-      for (int value = 1; value < (1 << CHECK_W); value++) begin
-        if (found < DATA_W && weight_of(value) == weight) begin
-          data_columns[found*CHECK_W +: CHECK_W] = CHECK_W'(value);
-          found++;
-        end
-      end
-    end
-  endfunction
-
-  localparam logic [DATA_W*CHECK_W-1:0] COLUMNS = data_columns();
-
-  function automatic logic [DATA_W-1:0] row_mask(int check_index);
-    for (int index = 0; index < DATA_W; index++) begin
-      row_mask[index] = COLUMNS[index*CHECK_W + check_index];
-    end
-  endfunction
+  localparam logic [CHECK_W-1:0] INVERTED = CHECK_W'(secded_pkg::inverted());
 
   logic [CHECK_W-1:0] check;
 
   for (genvar i = 0; i < CHECK_W; i++) begin : g_check
-    localparam logic [DATA_W-1:0] ROW = row_mask(i);
+    localparam logic [DATA_W-1:0] ROW = DATA_W'(secded_pkg::row(DATA_W, i));
     assign check[i] = ^(data & ROW);
   end
 
