@@ -156,10 +156,11 @@ $(SECTOR)/reports/final.png: $(SECTOR_STAMPS)/picture_final
 	  $(OPENROAD) -no_init -no_splash -exit flow/common/picture.tcl > $(SECTOR)/logs/picture_final.log 2>&1
 	test -s $@
 
-# the small picture of the routed sector that the documents show, two microns a pixel
+# the small picture of the routed sector that the documents show, its cells and memories without the wires, two
+# microns a pixel
 doc/sector_layout.png: export MACRO_LEFS := $(call macro_lefs,$(SECTOR_MACROS))
 doc/sector_layout.png: $(SECTOR_STAMPS)/picture_final
-	PICTURE_DEF=$(SECTOR)/final.def PICTURE=$@ PICTURE_ROUTES=1 PICTURE_SCALE=2.0 QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(SECTOR)/final.def PICTURE=$@ PICTURE_SCALE=2.0 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit flow/common/picture.tcl > $(SECTOR)/logs/picture_small.log 2>&1
 	test -s $@
 

@@ -148,10 +148,13 @@ $(TOP)/reports/final.png: $(TOP_STAMPS)/picture_final
 	  $(OPENROAD) -no_init -no_splash -exit flow/common/picture.tcl > $(TOP)/logs/picture_final.log 2>&1
 	test -s $@
 
-# the small picture of the routed top that the README shows, five microns a pixel
-doc/soest_tex_layout.png: export MACRO_LEFS := $(call macro_lefs,$(TOP_MACROS)) $(SECTOR_VIEWS)/sector.lef
-doc/soest_tex_layout.png: $(TOP_STAMPS)/picture_final
-	PICTURE_DEF=$(TOP)/final.def PICTURE=$@ PICTURE_ROUTES=1 PICTURE_SCALE=5.0 QT_QPA_PLATFORM=offscreen \
+# the small picture of the routed top that the README shows, its cells and memories without the wires and the
+# partitions' memories drawn in from the sector's layout, 3.5 microns a pixel
+doc/soest_tex_layout.png: export MACRO_LEFS := $(call macro_lefs,$(sort $(TOP_MACROS) $(SECTOR_MACROS))) \
+  $(SECTOR_VIEWS)/sector.lef
+doc/soest_tex_layout.png: $(TOP_STAMPS)/picture_final $(SECTOR)/final.def
+	PICTURE_DEF=$(TOP)/final.def PICTURE_PARTITION_DEF=$(SECTOR)/final.def PICTURE=$@ PICTURE_SCALE=3.5 \
+	  QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit flow/common/picture.tcl > $(TOP)/logs/picture_small.log 2>&1
 	test -s $@
 
