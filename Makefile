@@ -231,14 +231,17 @@ ci-early-top: $(TOP)/synth.v
 # whole sign-off: both levels to GDS, the command at each level with its figures recorded in runs/signoff.csv,
 # then the own checks on the final netlists. Every step runs, and the target fails at the end if any of them failed.
 FINAL_NETLISTS := TEST_NETLIST_SECTOR=$(SECTOR)/final.v TEST_NETLIST_TOP=$(TOP)/final.v
-OWN_CHECKS := check-floorplan check-floorplan-top check-gating-sector scan-flush-sector scan-flush-top \
+OWN_CHECKS := check-floorplan check-floorplan-top check-keepout check-gating-sector scan-flush-sector scan-flush-top \
   xprop-sector xprop-top power-figures ir-maps flat-timing
+
+# RELEASE=1 judges by the release bars, under which nothing may stay open
+SIGNOFF_FLAGS := --record $(if $(filter 1,$(RELEASE)),--release)
 
 signoff: $(SECTOR)/final.gds $(TOP)/final.gds
 	@mkdir -p build/logs
 	@failed=""; \
 	for level in sector soest_tex; do \
-	  $(SIGNOFF) run signoff/$$level.toml -j 12 --record > build/logs/signoff-$$level.log 2>&1 || failed="$$failed $$level"; \
+	  $(SIGNOFF) run signoff/$$level.toml -j 12 $(SIGNOFF_FLAGS) > build/logs/signoff-$$level.log 2>&1 || failed="$$failed $$level"; \
 	  tail -n 40 build/logs/signoff-$$level.log; \
 	done; \
 	for check in $(OWN_CHECKS); do \

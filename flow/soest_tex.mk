@@ -181,6 +181,21 @@ check-floorplan-top-selftest: $(TOP)/3_place.def
 	grep "FAIL .*strip pins meet only buffers in the rows under their own sector (strip0_u_valid)" \
 	  $(TOP)/selftest/unbuffered.txt
 
+# the keep-out empty on every layer of the merged GDS, and a copy with one Metal3 shape inside it, which it must refuse
+CHECK_KEEPOUT = $(PYTHON_EXE) scripts/check_keepout.py --top soest_tex --def $(TOP)/final.def
+
+check-keepout: $(TOP)/final.gds $(TOP)/final.def scripts/check_keepout.py
+	$(CHECK_KEEPOUT) --gds $(TOP)/final.gds > $(TOP)/reports/check_keepout.txt || { cat $(TOP)/reports/check_keepout.txt; exit 1; }
+	tail -n 1 $(TOP)/reports/check_keepout.txt
+
+check-keepout-selftest: $(TOP)/final.gds $(TOP)/final.def scripts/check_keepout.py
+	mkdir -p $(TOP)/selftest
+	$(PYTHON_EXE) -c "import klayout.db as db, sys; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  layout.top_cell().shapes(layout.layer(30, 0)).insert(db.DBox(4000, 2000, 4001, 2001)); layout.write(sys.argv[2])" \
+	  $(TOP)/final.gds $(TOP)/selftest/keepout.gds
+	! $(CHECK_KEEPOUT) --gds $(TOP)/selftest/keepout.gds > $(TOP)/selftest/keepout.txt
+	grep "^  30/0: 1 shapes in (4000.00 2000.00) (4001.00 2001.00)" $(TOP)/selftest/keepout.txt
+
 # targets
 views-sector: $(SECTOR_VIEWS)/sector.lef
 synth-top: $(TOP)/synth.v
@@ -199,4 +214,4 @@ clean-top:
 	rm -rf $(TOP) $(SECTOR_VIEWS)
 
 .PHONY: readme-picture views-sector synth-top floorplan-top pdn-top place-top cts-top route-top final-top picture-top ci-top clean-top check-floorplan-top \
-  check-floorplan-top-selftest
+  check-floorplan-top-selftest check-keepout check-keepout-selftest

@@ -153,7 +153,8 @@ foreach layer [[ord::get_db_tech] getLayers] {
 }
 
 # rows in the port channel and in the band, clear of the keep-out and the memories; a row that touches the
-# keep-out is cut too, because its rail there would lie on the keep-out's edge
+# keep-out is cut too, because its rail there would lie on the keep-out's edge. The cut ends a site short of the
+# keep-out, because a cell's n-well and implant reach 0.24 um past its edge.
 foreach row [$block getRows] {
   lassign [$row getOrigin] x y
   if {$y >= round($sector_y0 * $dbu) && $y < round($band_y0 * $dbu)} {
@@ -163,7 +164,7 @@ foreach row [$block getRows] {
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMax] >= $y0 && [$box xMax] > $x0} {
-    set sites [expr {($x0 - [$box xMin]) / [$row getSpacing]}]
+    set sites [expr {($x0 - [$box xMin]) / [$row getSpacing] - 1}]
     lassign [list [$row getName] [$row getSite] [$box xMin] [$box yMin] [$row getOrient] [$row getSpacing]] \
       name row_site x y orient spacing
     odb::dbRow_destroy $row
