@@ -1,46 +1,275 @@
 Integration
 ===========
 
-``soest_tex`` is delivered as a hard block with its views. The four
-``sector`` partitions inside it are hardened once and placed four times, and
-their views are written from the partition's own layout.
+``soest_tex`` is delivered to the chip as a hard block of 4306.56 x
+2203.74 um with one supply pair, VDD and VSS at 1.2 V. Four copies of the
+``sector`` partition stand in a row along its south edge, on a channel of
+rows that holds their port buffers. The top level's own logic and its two
+SRAMs fill the band above them. The north-east corner is a keep-out that the
+block leaves to the chip. Signals use Metal2 to TopMetal1, and TopMetal2
+carries power only.
+
+.. image:: soest_tex_layout.png
+   :alt: soest_tex: four partitions with their SRAMs on the port channel along the south edge, the band's cells and two SRAMs above them, the keep-out at the north-east corner
+
+Coordinates below are in microns from the die's lower-left corner.
 
 Views
 -----
 
+``make handoff`` writes the views of both levels to ``build/handoff/`` from
+their final layouts, and builds those layouts first where they are missing.
+None of the views is committed. The chip takes the block by the ``soest_tex``
+views. The partition's views come with them for analyses that read the two
+levels apart.
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 38 62
 
-   * - view
+   * - file
      - contents
-   * - GDS
-     - the block merged with the kit's cells and SRAMs
-   * - LEF
-     - abstract with pins, obstructions, and VDD and VSS on TopMetal2
-   * - Liberty
-     - timing models at the slow, typical and fast corners, each written
-       in a session of its own
-   * - netlist
-     - the final netlist, with scan
-   * - SPEF
-     - parasitics for each corner
-   * - SDC
-     - ``flow/sdc/soest_tex.sdc``, one file for the three modes, selected by
-       the Tcl variable or environment variable ``SIGNOFF_MODE``
+   * - ``gds/soest_tex.gds``
+     - the block, merged with the partition's layout and the kit's cells
+       and SRAMs
+   * - ``gds/sector.gds``
+     - the partition, merged with the kit's cells and SRAMs
+   * - ``lef/soest_tex.lef``, ``lef/sector.lef``
+     - abstracts with pins and obstructions; the block's supply pins are on
+       TopMetal2, and the keep-out is free of obstructions
+   * - ``lib/soest_tex_{slow,typ,fast}.lib``
+     - timing models of the block
+   * - ``lib/sector_{slow,typ,fast}.lib``
+     - timing models of the partition, which the top level was built with
+   * - ``netlist/soest_tex.v``, ``netlist/sector.v``
+     - final netlists with scan; ``soest_tex`` instantiates ``sector``
+       four times (``u_sector0`` to ``u_sector3``)
+   * - ``spef/{soest_tex,sector}_{slow,typ,fast}.spef``
+     - parasitics of each level at each corner; the partition's file serves
+       each of its four instances
+   * - ``sdc/{soest_tex,sector}_{func,shift,bist}.sdc``
+     - constraints, one file a mode
+   * - ``scan/{soest_tex,sector}_chains.csv``
+     - each chain with its length, scan-in and scan-out port, and first and
+       last flop
+   * - ``timing/summary.csv``, ``timing/*.rpt``
+     - worst setup and hold slack and the five worst paths in each mode and
+       corner, for the partition alone, the top level with the partition's
+       models, and both levels flat
+   * - ``power/figures.txt``
+     - power of the idle, quarter and full runs at the typical corner, with
+       cells and SRAMs apart
+   * - ``power/ir_{vdd,vss}_{soest_tex,sector}.png``
+     - maps of the static drop at 1.25 times full power
+   * - ``MANIFEST.tsv``
+     - each file with its size and the commit that built it
 
-Pins and floorplan
-------------------
+Each timing model is written in a session of its own, because with several
+corners loaded the fast model takes the slow corner's delays. The models are
+written from constraints without ``set_driving_cell``, which the model would
+otherwise count into every arc. Each model keeps the arcs of ``scan_en``
+and ``scan_mode``, so that it serves every mode. The netlists leave out the
+filler cells,
+which stand only in the GDS.
 
-The strip links enter the south edge under their partition, the track port
-and the scan and TAP pins the west edge, and the ROI port the east edge
-below the keep-out. ``clk`` and ``rst_n`` are at the north centre. The
-keep-out at the north-east corner, a fifth of the core width by half the
-band height, reaches the die edges and is free on every layer, for the chip's
-laser-fuse bank and process monitor. Signals use layers up to TopMetal1.
-TopMetal2 carries power only. The core ring is fed at six taps a rail, three
-on the north edge west of the keep-out and three on the south edge between
-the partitions. Their coordinates are in ``flow/soest_tex/settings.tcl``.
+.. list-table:: Corners
+   :header-rows: 1
+   :widths: 12 12 16 30 30
+
+   * - corner
+     - supply
+     - temperature
+     - cells' Liberty
+     - SRAMs' Liberty
+   * - slow
+     - 1.08 V
+     - 125 C
+     - ``sg13g2_stdcell_slow_1p08V_125C``
+     - ``*_slow_1p08V_125C``
+   * - typ
+     - 1.20 V
+     - 25 C
+     - ``sg13g2_stdcell_typ_1p20V_25C``
+     - ``*_typ_1p20V_25C``
+   * - fast
+     - 1.32 V
+     - -40 C
+     - ``sg13g2_stdcell_fast_1p32V_m40C``
+     - ``*_fast_1p32V_m55C``
+
+The kit gives the SRAMs' fast view at -55 C only, and the fast corner uses
+it.
+
+Pins
+----
+
+The strip links enter the south edge straight below their partition's own
+pins, each pin on the layer of the partition pin above it. The track port,
+the scan pins and the TAP are on the west edge beside the band, the ROI port
+on the east edge just below the keep-out, and ``clk`` and ``rst_n`` at the
+north centre. Pins on the south and north edges are 0.20 x 0.72 um, and
+those on the west and east edges 0.72 x 0.20 um.
+
+.. list-table:: Pin spans (centres)
+   :header-rows: 1
+   :widths: 14 86
+
+   * - edge
+     - span (um)
+   * - south
+     - ``strip{S}_*``: x = 807.36 + 1064.16 S to 1064.64 + 1064.16 S, the u
+       link west of the v link
+   * - west
+     - y = 1433.46 to 2159.22
+   * - east
+     - y = 1664.46 to 1794.66
+   * - north
+     - ``clk`` at x = 2103.84, ``rst_n`` at x = 2202.72
+
+A budget is the time that the chip may take outside the block, counted from
+the clock edge at the mean clock arrival of the block's registers. For an
+input it is the latest arrival at the pin, and for an output the time from
+the pin to the chip's capturing register, its setup included. The earliest
+input change and the hold time at an output are both 0 ns. The table gives
+the budgets in ``func`` and ``bist``.
+
+.. list-table:: Pins and budgets
+   :header-rows: 1
+   :widths: 9 33 7 16 17 18
+
+   * - edge
+     - ports
+     - count
+     - layer
+     - input
+     - output
+   * - south
+     - ``strip{S}_{u,v}_data[31:0]``
+     - 256
+     - Metal2 (128), Metal4 (128)
+     - 2.9 ns
+     -
+   * - south
+     - ``strip{S}_{u,v}_valid``
+     - 8
+     - Metal4
+     - 2.9 ns
+     -
+   * - south
+     - ``strip{S}_{u,v}_ready``
+     - 8
+     - Metal2
+     -
+     - 2.9 ns
+   * - west
+     - ``trk_clk``
+     - 1
+     - Metal3
+     - clock
+     -
+   * - west
+     - ``trk_rst_n``
+     - 1
+     - Metal3
+     - asynchronous
+     -
+   * - west
+     - ``trk_valid``, ``trk_data[63:0]``
+     - 65
+     - Metal3
+     - 3.5 ns
+     -
+   * - west
+     - ``trk_ready``
+     - 1
+     - Metal3
+     -
+     - 3.5 ns
+   * - west
+     - ``scan_en``, ``scan_mode``, ``scan_in[19:0]``
+     - 22
+     - Metal3
+     - 1.838 ns (25% of ``clk``)
+     -
+   * - west
+     - ``scan_out[19:0]``
+     - 20
+     - Metal3
+     -
+     - 1.838 ns
+   * - west
+     - ``scan_in[20]``
+     - 1
+     - Metal3
+     - 1.969 ns (25% of ``trk_clk``)
+     -
+   * - west
+     - ``scan_out[20]``
+     - 1
+     - Metal3
+     -
+     - 1.969 ns
+   * - west
+     - ``jtag_tck``
+     - 1
+     - Metal3
+     - clock
+     -
+   * - west
+     - ``jtag_trst_n``
+     - 1
+     - Metal3
+     - asynchronous
+     -
+   * - west
+     - ``jtag_tms``, ``jtag_tdi``
+     - 2
+     - Metal3
+     - 10 ns
+     -
+   * - west
+     - ``jtag_tdo``
+     - 1
+     - Metal3
+     -
+     - 10 ns
+   * - east
+     - ``roi_ready``
+     - 1
+     - Metal3
+     - 3.7 ns
+     -
+   * - east
+     - ``roi_valid``, ``roi_data[47:0]``
+     - 49
+     - Metal3
+     -
+     - 3.7 ns
+   * - north
+     - ``clk``
+     - 1
+     - Metal2
+     - clock
+     -
+   * - north
+     - ``rst_n``
+     - 1
+     - Metal2
+     - asynchronous
+     -
+   * - TopMetal2
+     - ``VDD``, ``VSS``
+     - 2
+     - TopMetal2
+     - supply
+     -
+
+In ``shift`` every data, scan and TAP port has 25% of the 40 ns period,
+10 ns, as its budget. ``jtag_tdo`` changes on the falling edge of ``jtag_tck`` and is
+taken outside on the next rising one. The budgets assume that an
+``sg13g2_buf_4`` drives each clock input, an ``sg13g2_buf_2`` each other
+input, and that each output carries 20 fF. Every switching port meets a
+buffer inside the block (run ``signoff-clean``).
 
 Clocks and resets
 -----------------
@@ -50,7 +279,33 @@ are asynchronous to each other. Each reset is asserted asynchronously and
 released inside the block through a two-stage synchronizer of its own
 domain, so the chip needs no reset synchronizer of its own. A reset of one
 domain alone leaves the others running, with the outcomes given in
-:doc:`interface`.
+:doc:`interface`. The resets have no budget. Inside the block their wires
+are bounded by one ``clk`` period, 7.352 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 14 52
+
+   * - clock
+     - ``func``, ``bist``
+     - ``shift``
+     - sinks
+   * - ``clk``
+     - 7.352 ns
+     - 40 ns
+     - the partitions, the SRAMs and the top level's registers but those
+       below
+   * - ``trk_clk``
+     - 7.874 ns
+     - 40 ns
+     - the track FIFO's write side
+   * - ``jtag_tck``
+     - 40 ns
+     - 40 ns
+     - the TAP
+
+The constraints take 0.22 ns of setup and 0.05 ns of hold uncertainty on
+every clock, with derates of 5% early and late on cells and nets.
 
 Bring-up
 --------
@@ -62,11 +317,262 @@ the pixel table, and last ``TABLES_LOADED`` = 1. Memory BIST is requested
 through the TAP (``MBIST_CTRL``), and afterwards the tables must be loaded
 again.
 
-Test
-----
+Test modes
+----------
 
-In scan test ``scan_mode`` is held at 1 and ``scan_en`` shifts. The block
-has 21 chains: four through each partition on ``scan_in[4S+3:4S]``, four of
-the top level on ``clk`` (16 to 19) and one on ``trk_clk`` (20). The scan
-ports are timed at 25% of the period in every mode. The TAP's own registers
-are not scanned.
+.. list-table::
+   :header-rows: 1
+   :widths: 10 13 11 66
+
+   * - mode
+     - ``scan_mode``
+     - ``scan_en``
+     - entered by
+   * - ``func``
+     - 0
+     - 0
+     - reset and configuration (`Bring-up`_)
+   * - ``shift``
+     - 1
+     - 1
+     - the tester, with ``clk`` and ``trk_clk`` at 25 MHz and ``rst_n`` and
+       ``trk_rst_n`` held high
+   * - ``bist``
+     - 0
+     - 0
+     - the TAP instruction ``MBIST_CTRL``
+
+In scan test ``scan_mode`` is held at 1, which bypasses the reset
+synchronizers, and ``scan_en`` is 1 while the chains shift. ``scan_en`` also
+opens every clock gate. Chain i runs from ``scan_in[i]`` to
+``scan_out[i]``. The TAP's registers are not scanned. The exact lengths and
+end flops of the delivered netlist are in ``scan/soest_tex_chains.csv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 30 40
+
+   * - chains
+     - clock
+     - place
+     - flops
+   * - 4S to 4S+3
+     - ``clk``
+     - partition S
+     - about 1,018 each
+   * - 16 to 19
+     - ``clk``
+     - top level
+     - about 2,710 each
+   * - 20
+     - ``trk_clk``
+     - top level
+     - about 540
+
+All 21 chains were flushed through the final netlist in 5,507 cycles (run
+``signoff-clean``).
+
+Memory BIST is requested by loading ``MBIST_CTRL`` (0100) and writing 1 in
+Update-DR, and withdrawn by writing 0. ``MBIST_STAT`` (0101) reports whether
+BIST runs, has finished or found a failure, and which SRAM failed
+(:doc:`interface`). The request stops admission. Once the events in flight
+have drained, every strip ready and ``trk_ready`` are held low while the
+fourteen SRAMs run March C- together at speed on ``clk``. The ``bist``
+timing mode holds the SRAMs' BIST enables at 1 and keeps the functional
+clocks.
+
+Power hookup
+------------
+
+The core ring runs 4 um outside the core, with VSS inside and VDD outside,
+each 10 um wide and 3 um apart. Its north and south sides are on TopMetal2
+and its east and west sides on TopMetal1, and it steps around the keep-out.
+TopMetal2 straps run east to west across the core outside the keep-out. The
+ring's TopMetal2 sides and these straps are the block's VDD and VSS pins. No
+signal of the block uses TopMetal2.
+
+.. list-table:: Grid
+   :header-rows: 1
+   :widths: 14 56 14 16
+
+   * - layer
+     - wires
+     - width (um)
+     - pitch (um)
+   * - TopMetal2
+     - ring, north and south sides
+     - 10
+     -
+   * - TopMetal2
+     - straps across the core
+     - 6
+     - 90
+   * - TopMetal1
+     - ring, east and west sides
+     - 10
+     -
+   * - TopMetal1
+     - the partitions' straps, carried south across the port channel to
+       the ring
+     - 2.2
+     -
+   * - TopMetal1
+     - the same straps carried north across the band
+     - 6
+     -
+   * - Metal5
+     - straps over the top level's SRAMs
+     - 2.2
+     - 20
+   * - Metal1
+     - rails of the rows
+     - 0.44
+     -
+
+The chip feeds each rail at six taps on the ring's TopMetal2 sides. Three
+lie on the north side, at a sixth, a half and five sixths of its length west
+of the keep-out, and three on the south side in the middle of the channels
+between the partitions. They are the supply sources of the block's drop
+analysis, as ``flow/soest_tex/settings.tcl`` and the ``[power]`` sources of
+``signoff/soest_tex.toml`` give them.
+
+.. list-table:: Feed taps on TopMetal2
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - tap
+     - VDD (x, y)
+     - VSS (x, y)
+   * - north, west
+     - 598.94, 2184.16
+     - 598.94, 2171.16
+   * - north, middle
+     - 1717.14, 2184.16
+     - 1717.14, 2171.16
+   * - north, east
+     - 2835.34, 2184.16
+     - 2835.34, 2171.16
+   * - south, partitions 0 and 1
+     - 1089.12, 19.58
+     - 1089.12, 32.58
+   * - south, partitions 1 and 2
+     - 2153.28, 19.58
+     - 2153.28, 32.58
+   * - south, partitions 2 and 3
+     - 3217.44, 19.58
+     - 3217.44, 32.58
+
+With ideal sources at these taps the static drop at 1.25 times full power is
+1.251% on VDD (1.100% in the top level, 0.151% in a partition) and 1.163% on
+VSS, against the specification's 2% (run ``signoff-clean``).
+
+Keep-out
+--------
+
+The keep-out spans 885.12 x 408.24 um from (3421.44, 1795.50) to the
+die's north-east corner at (4306.56, 2203.74). Inside the core it is a fifth
+of the core width by half the band height (845.28 x 366.66 um), and it
+reaches across the margin to the north and east die edges. It carries a
+placement blockage and an obstruction on every routing and cut layer. The
+rows beside it end one site short of its west edge, because a cell's n-well
+and implant reach 0.24 um past the cell. The merged GDS has no shape inside
+the keep-out on any layer but the die boundary (``make check-keepout``).
+
+The chip places its laser-fuse bank and process monitor in the keep-out and
+reaches them across the north and east die edges.
+
+Antenna diodes at the partition pins
+------------------------------------
+
+The top level's router sees a partition pin as the end of a net. In the
+merged GDS the net continues into the partition's own wiring, and a deck that
+gives no credit to a driver joined only through a higher metal finds the
+gates on the far side of the partition edge unprotected. The flow therefore
+places an ``sg13g2_antennanp`` diode beside each partition input and beside
+each top-level gate that a partition output drives. The diodes are placed
+before the repairs on the global routes, so that these time the nets with
+them.
+
+The diodes of the partitions' south pins stand in the port channel's rows.
+Inputs on a partition's east and west sides have no row near them, so their
+nets are routed on Metal5 and TopMetal1, with the diode in the band, and
+drop to the pin in a short stack. The router's own antenna repair follows on
+the global routes with a 20% ratio margin. The sign-off antenna check, by
+the technology LEF's rules, passes at both levels (run ``signoff-clean``).
+
+Left to the chip
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - item
+     - what the chip must do
+   * - metal fill and density
+     - The block carries filler cells and no metal fill, and its density was
+       not checked. The chip adds metal fill over the block, the keep-out
+       included, and checks density over the whole die.
+   * - antennas
+     - The chip checks antennas on the merged GDS, its own nets into the
+       block's pins included, and gives no credit at the partition edges to
+       a driver joined only through a higher metal.
+   * - static drop
+     - The chip analyses its own grid with the block's current drawn at the
+       six taps a rail. The block's full-load power is 124.61 mW at the
+       typical corner (110.76 mW cells, 13.85 mW SRAMs), about 104 mA at
+       1.2 V, in run ``signoff-clean``. The release run will replace this
+       figure. The block's own drop analysis draws 1.25 times that power.
+   * - pad ring
+     - The block has no pads. The chip provides the pads and drivers of
+       every port, within the drivers and loads that the budgets assume.
+   * - keep-out
+     - the laser-fuse bank and the process monitor
+
+Not checked at block level
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - item
+     - state
+   * - metal density
+     - The sign-off DRC notes that density was not checked (run
+       ``signoff-clean``).
+   * - the kit's extra DRC rules
+     - Left out at both levels in ``signoff-clean``, as the sign-off
+       command does above 10,000 cells. They found no marker on the earlier
+       layouts of runs ``signoff-sector`` and ``signoff-top``, and were not
+       run on the delivered layout.
+   * - antennas across the partition edge
+     - The sign-off antenna check reads the partition as its abstract. The
+       stricter count on the merged GDS is a check of its own, and no run in
+       ``runs/`` records it.
+   * - drop
+     - Static only, at the typical corner, from each instance's power of
+       the full run. No dynamic or transistor-level drop analysis and no
+       current-density check was run.
+   * - crosstalk
+     - No run analyses coupling between signal wires.
+   * - timing models
+     - Sign-off times the top level with the partition's models as given,
+       so its slack leaves out the paths inside the partitions. Flat
+       timing across both levels is the project's own check, and passes in
+       every mode and corner (run ``signoff-clean``: ``func`` setup
+       +0.122 ns, hold +0.053 ns). No run compares the block's models in
+       ``lib/`` with flat timing.
+   * - strip input budget
+     - Hold repair at the top can add delay cells to a strip input beyond
+       the 0.4 ns that the partition's budget allows for the top-level wire
+       and buffer. Flat timing covers these paths, and no check counts how
+       many inputs exceed the share.
+   * - scan capture
+     - No mode times the capture cycle (``scan_mode`` 1, ``scan_en`` 0) on
+       its own. Its paths are those of ``func``, apart from the reset
+       bypass.
+   * - top-level equivalence to the RTL
+     - The sign-off rtl check compares 307 of 35,500 points (the track
+       store's write data) by 20,000 random cycles rather than by proof
+       (run ``signoff-clean``).
