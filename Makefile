@@ -194,6 +194,7 @@ include tests/tests.mk
 
 # own checks: power figures of the idle, quarter and full runs, supply drop, flat timing
 include flow/power.mk
+include flow/handoff.mk
 
 # share of flops behind clock gates, and a netlist without gates that it must refuse
 check-gating-sector: $(SECTOR)/synth.v

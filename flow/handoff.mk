@@ -1,0 +1,272 @@
+# views of both levels for the chip's integration, made from the final layouts
+HANDOFF := build/handoff
+HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_STAMPS := $(HANDOFF_WORK)/stamps
+HANDOFF_LOGS := $(HANDOFF_WORK)/logs
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift bist
+HANDOFF_SECTORS := $(addprefix u_sector,0 1 2 3)
+
+# kit views at each corner, and each level's: the sector alone, the top with the sector's views, both flat
+HANDOFF_CELL_LIB_slow := $(CELL_LIB_SLOW)
+HANDOFF_CELL_LIB_typ := $(CELL_LIB_TYP)
+HANDOFF_CELL_LIB_fast := $(CELL_LIB_FAST)
+handoff_libs = $(HANDOFF_CELL_LIB_$1) $(call macro_libs_$1,$2)
+HANDOFF_MACROS_sector := $(SECTOR_MACROS)
+HANDOFF_MACROS_soest_tex := $(TOP_MACROS)
+HANDOFF_MACROS_flat := $(sort $(SECTOR_MACROS) $(TOP_MACROS))
+handoff_level_libs = $(call handoff_libs,$2,$(HANDOFF_MACROS_$1)) \
+  $(if $(filter soest_tex,$1),$(SECTOR_VIEWS)/sector_$2.lib)
+handoff_all_libs = $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_level_libs,$1,$(corner)))
+
+# the specification's layers of each level
+handoff_routing = $(shell python3 -c \
+  "import tomllib; print(tomllib.load(open('signoff/$1.limits.toml', 'rb'))['routing']['$2'])")
+
+# copies of the final layouts, netlists and sector views
+HANDOFF_COPIES := gds/soest_tex.gds:$(TOP)/final.gds gds/sector.gds:$(SECTOR)/final.gds \
+  netlist/soest_tex.v:$(TOP)/final.v netlist/sector.v:$(SECTOR)/final.v lef/sector.lef:$(SECTOR_VIEWS)/sector.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),lib/sector_$(corner).lib:$(SECTOR_VIEWS)/sector_$(corner).lib)
+handoff_names = $(foreach pair,$1,$(firstword $(subst :, ,$(pair))))
+handoff_targets = $(addprefix $(HANDOFF)/,$(call handoff_names,$1))
+handoff_sources = $(foreach pair,$1,$(lastword $(subst :, ,$(pair))))
+handoff_copy = for pair in $1; do \
+  mkdir -p $(HANDOFF)/$$(dirname $${pair%%:*}) && cp $${pair\#\#*:} $(HANDOFF)/$${pair%%:*}; done
+
+$(HANDOFF_STAMPS)/copies: $(call handoff_sources,$(HANDOFF_COPIES)) FORCE
+	$(stamp)
+
+$(call handoff_targets,$(HANDOFF_COPIES)) &: $(HANDOFF_STAMPS)/copies
+	$(call handoff_copy,$(HANDOFF_COPIES))
+
+# power figures and drop maps of the power flow, which writes them beside its .ok files; the maps are those of
+# Metal1, where the cells see the drop
+HANDOFF_POWER := power/figures.txt:$(POWER)/figures.txt \
+  power/ir_vdd_soest_tex.png:$(POWER)/ir_top_VDD_Metal1.png power/ir_vss_soest_tex.png:$(POWER)/ir_top_VSS_Metal1.png \
+  power/ir_vdd_sector.png:$(POWER)/ir_sector_VDD_Metal1.png power/ir_vss_sector.png:$(POWER)/ir_sector_VSS_Metal1.png
+
+$(POWER)/figures.txt: $(POWER)/figures.ok ;
+$(filter %.png,$(call handoff_sources,$(HANDOFF_POWER))): $(POWER)/ir.ok ;
+
+$(HANDOFF_STAMPS)/power: $(call handoff_sources,$(HANDOFF_POWER)) FORCE
+	$(stamp)
+
+$(call handoff_targets,$(HANDOFF_POWER)) &: $(HANDOFF_STAMPS)/power
+	$(call handoff_copy,$(HANDOFF_POWER))
+
+# parasitics of each level, extracted once and scaled to each corner
+HANDOFF_DB_sector := $(SECTOR)/6_final.odb
+HANDOFF_DB_soest_tex := $(TOP)/6_final.odb
+handoff_spef = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/spef/$1_$(corner).spef)
+
+$(HANDOFF_STAMPS)/parasitics_sector: $(HANDOFF_DB_sector) scripts/handoff_parasitics.tcl flow/soest_tex/settings.tcl \
+  $(PLATFORM_DIR)/rcx_patterns.rules FORCE
+	$(stamp)
+
+$(HANDOFF_STAMPS)/parasitics_soest_tex: $(HANDOFF_DB_soest_tex) scripts/handoff_parasitics.tcl \
+  flow/soest_tex/settings.tcl $(PLATFORM_DIR)/rcx_patterns.rules FORCE
+	$(stamp)
+
+$(call handoff_spef,%) &: $(HANDOFF_STAMPS)/parasitics_%
+	mkdir -p $(HANDOFF)/spef $(HANDOFF_LOGS)
+	PARASITICS_DB=$(HANDOFF_DB_$*) PARASITICS_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  PARASITICS_EXTRACTED=$(HANDOFF_WORK)/$*.spef PARASITICS_SETTINGS=flow/soest_tex/settings.tcl \
+	  PARASITICS_CORNERS="$(HANDOFF_CORNERS)" PARASITICS_OUT=$(HANDOFF)/spef/$* \
+	  $(call layout,scripts/handoff_parasitics.tcl,$(HANDOFF_LOGS)/parasitics_$*.log)
+	grep -h "^parasitics:" $(HANDOFF_LOGS)/parasitics_$*.log
+
+# the top's abstract, with the keep-out clear of obstructions and the supply pins open on their layer
+$(HANDOFF_STAMPS)/abstract: $(HANDOFF_DB_soest_tex) scripts/handoff_abstract.tcl signoff/soest_tex.limits.toml FORCE
+	$(stamp)
+
+$(HANDOFF)/lef/soest_tex.lef: $(HANDOFF_STAMPS)/abstract
+	mkdir -p $(@D) $(HANDOFF_LOGS)
+	ABSTRACT_DESIGN=soest_tex ABSTRACT_DB=$(HANDOFF_DB_soest_tex) ABSTRACT_LEF=$@ \
+	  ABSTRACT_SUPPLY_LAYER=$(call handoff_routing,soest_tex,top_supply_layer) \
+	  $(call layout,scripts/handoff_abstract.tcl,$(HANDOFF_LOGS)/abstract.log)
+	grep -h "^abstract:" $(HANDOFF_LOGS)/abstract.log
+
+# the top's timing models, each corner in a session of its own, on its extracted wires and with the sector's
+# views of that corner; the driving cells are left out, because the model would count them into every arc
+HANDOFF_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/soest_tex_$(corner).lib)
+handoff_model = SIGNOFF_MODE=func MODEL_DESIGN=soest_tex MODEL_CORNER=$1 \
+  MODEL_LIBS="$(call handoff_level_libs,soest_tex,$1)" MODEL_DB=$(HANDOFF_DB_soest_tex) \
+  MODEL_SPEF=$(HANDOFF)/spef/soest_tex_$1.spef MODEL_SDC=$(HANDOFF_WORK)/soest_tex_model.sdc \
+  MODEL_LIB=$(HANDOFF)/lib/soest_tex_$1.lib $(call layout,scripts/handoff_model.tcl,$(HANDOFF_LOGS)/model_$1.log)
+
+$(HANDOFF_STAMPS)/models: $(HANDOFF_DB_soest_tex) $(call handoff_spef,soest_tex) $(call handoff_all_libs,soest_tex) \
+  $(TOP_SDC) scripts/handoff_model.tcl FORCE
+	$(stamp)
+
+$(HANDOFF_MODELS) &: $(HANDOFF_STAMPS)/models
+	mkdir -p $(HANDOFF)/lib $(HANDOFF_LOGS)
+	grep -v '^\s*set_driving_cell' $(TOP_SDC) > $(HANDOFF_WORK)/soest_tex_model.sdc
+	$(call handoff_model,slow)
+	$(call handoff_model,typ)
+	$(call handoff_model,fast)
+
+# timing of the sector alone, the top alone and both levels flat, in each mode at all three corners; each
+# level's constraints are written as one file a mode, which must then give the same slacks on its own
+HANDOFF_TIMING := $(HANDOFF_WORK)/timing
+HANDOFF_WRITTEN_TIMING := $(HANDOFF_WORK)/written
+HANDOFF_NETLISTS_sector := $(SECTOR)/final.v
+HANDOFF_NETLISTS_soest_tex := $(TOP)/final.v
+HANDOFF_NETLISTS_flat := $(SECTOR)/final.v $(TOP)/final.v
+HANDOFF_TOP_sector := sector
+HANDOFF_TOP_soest_tex := soest_tex
+HANDOFF_TOP_flat := soest_tex
+handoff_level_spef = $(if $(filter flat,$1),. $(HANDOFF)/spef/soest_tex_$2.spef \
+  $(foreach sector,$(HANDOFF_SECTORS),$(sector) $(HANDOFF)/spef/sector_$2.spef),. $(HANDOFF)/spef/$1_$2.spef)
+handoff_reports = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/timing/$1_$2_$(corner).rpt)
+handoff_stamps = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_STAMPS)/timing_$1_$(mode))
+handoff_outputs = TIMING_REPORTS=$(HANDOFF)/timing $(if $2,TIMING_WRITE_SDC=$(HANDOFF)/sdc/$1_$2.sdc)
+
+# $(call handoff_timing,level,mode,flow or written,constraints,results,more settings)
+handoff_timing = TIMING_LEVEL=$1 TIMING_MODE=$2 TIMING_CORNERS="$(HANDOFF_CORNERS)" \
+  TIMING_LIBS_SLOW="$(call handoff_level_libs,$1,slow)" TIMING_LIBS_TYP="$(call handoff_level_libs,$1,typ)" \
+  TIMING_LIBS_FAST="$(call handoff_level_libs,$1,fast)" TIMING_SPEF_SLOW="$(call handoff_level_spef,$1,slow)" \
+  TIMING_SPEF_TYP="$(call handoff_level_spef,$1,typ)" TIMING_SPEF_FAST="$(call handoff_level_spef,$1,fast)" \
+  TIMING_NETLISTS="$(HANDOFF_NETLISTS_$1)" TIMING_TOP=$(HANDOFF_TOP_$1) TIMING_SOURCE=$3 TIMING_SDC=$4 \
+  TIMING_OUT=$5 $6 $(call layout,scripts/handoff_timing.tcl,$(basename $5).log)
+
+$(call handoff_stamps,sector): $(HANDOFF_STAMPS)/timing_sector_%: $(HANDOFF_NETLISTS_sector) \
+  $(call handoff_spef,sector) $(call handoff_all_libs,sector) $(SECTOR_SDC) scripts/handoff_timing.tcl FORCE
+	$(stamp)
+
+$(HANDOFF_TIMING)/sector_%.tsv $(HANDOFF_WRITTEN_TIMING)/sector_%.tsv $(HANDOFF)/sdc/sector_%.sdc \
+  $(call handoff_reports,sector,%) &: $(HANDOFF_STAMPS)/timing_sector_%
+	mkdir -p $(HANDOFF_TIMING) $(HANDOFF_WRITTEN_TIMING) $(HANDOFF)/timing $(HANDOFF)/sdc
+	$(call handoff_timing,sector,$*,flow,$(SECTOR_SDC),$(HANDOFF_TIMING)/sector_$*.tsv,$\
+	  $(call handoff_outputs,sector,$*))
+	$(call handoff_timing,sector,$*,written,$(HANDOFF)/sdc/sector_$*.sdc,$(HANDOFF_WRITTEN_TIMING)/sector_$*.tsv)
+
+$(call handoff_stamps,soest_tex): $(HANDOFF_STAMPS)/timing_soest_tex_%: $(HANDOFF_NETLISTS_soest_tex) \
+  $(call handoff_spef,soest_tex) $(call handoff_all_libs,soest_tex) $(TOP_SDC) scripts/handoff_timing.tcl FORCE
+	$(stamp)
+
+$(HANDOFF_TIMING)/soest_tex_%.tsv $(HANDOFF_WRITTEN_TIMING)/soest_tex_%.tsv $(HANDOFF)/sdc/soest_tex_%.sdc \
+  $(call handoff_reports,soest_tex,%) &: $(HANDOFF_STAMPS)/timing_soest_tex_%
+	mkdir -p $(HANDOFF_TIMING) $(HANDOFF_WRITTEN_TIMING) $(HANDOFF)/timing $(HANDOFF)/sdc
+	$(call handoff_timing,soest_tex,$*,flow,$(TOP_SDC),$(HANDOFF_TIMING)/soest_tex_$*.tsv,$\
+	  $(call handoff_outputs,soest_tex,$*))
+	$(call handoff_timing,soest_tex,$*,written,$(HANDOFF)/sdc/soest_tex_$*.sdc,$\
+	  $(HANDOFF_WRITTEN_TIMING)/soest_tex_$*.tsv)
+
+$(call handoff_stamps,flat): $(HANDOFF_STAMPS)/timing_flat_%: $(HANDOFF_NETLISTS_flat) $(call handoff_spef,soest_tex) \
+  $(call handoff_spef,sector) $(call handoff_all_libs,flat) $(TOP_SDC) scripts/handoff_timing.tcl FORCE
+	$(stamp)
+
+$(HANDOFF_TIMING)/flat_%.tsv $(call handoff_reports,flat,%) &: $(HANDOFF_STAMPS)/timing_flat_%
+	mkdir -p $(HANDOFF_TIMING) $(HANDOFF)/timing
+	$(call handoff_timing,flat,$*,flow,$(TOP_SDC),$(HANDOFF_TIMING)/flat_$*.tsv,$(call handoff_outputs,flat))
+
+HANDOFF_LEVELS_TIMED := sector soest_tex flat
+HANDOFF_RESULTS := $(foreach level,$(HANDOFF_LEVELS_TIMED),$(foreach mode,$(HANDOFF_MODES),\
+  $(HANDOFF_TIMING)/$(level)_$(mode).tsv))
+HANDOFF_WRITTEN := $(foreach level,sector soest_tex,$(foreach mode,$(HANDOFF_MODES),\
+  $(HANDOFF_WRITTEN_TIMING)/$(level)_$(mode).tsv))
+
+$(HANDOFF_STAMPS)/summary: $(HANDOFF_RESULTS) $(HANDOFF_WRITTEN) scripts/handoff_summary.py FORCE
+	$(stamp)
+
+$(HANDOFF)/timing/summary.csv: $(HANDOFF_STAMPS)/summary
+	python3 scripts/handoff_summary.py --out $@ --levels $(HANDOFF_LEVELS_TIMED) --modes $(HANDOFF_MODES) \
+	  --corners $(HANDOFF_CORNERS) --results $(HANDOFF_RESULTS) --written $(HANDOFF_WRITTEN)
+
+# scan chains of both final netlists, the sectors' traced through the sector netlist
+HANDOFF_SCAN_LIBERTY := $(addprefix --liberty ,$(call handoff_libs,slow,$(HANDOFF_MACROS_flat)))
+
+$(HANDOFF_STAMPS)/scan: $(HANDOFF_NETLISTS_flat) scripts/scan_chains.py scripts/handoff_scan.py FORCE
+	$(stamp)
+
+$(HANDOFF)/scan/sector_chains.csv $(HANDOFF)/scan/soest_tex_chains.csv &: $(HANDOFF_STAMPS)/scan
+	mkdir -p $(HANDOFF)/scan
+	python3 scripts/handoff_scan.py --top sector $(HANDOFF_SCAN_LIBERTY) --out $(HANDOFF)/scan/sector_chains.csv \
+	  $(SECTOR)/final.v
+	python3 scripts/handoff_scan.py --top soest_tex $(HANDOFF_SCAN_LIBERTY) --out $(HANDOFF)/scan/soest_tex_chains.csv \
+	  $(TOP)/final.v $(SECTOR)/final.v
+
+# every view, as the chip's integration names them
+HANDOFF_VIEWS := $(foreach level,soest_tex sector,gds/$(level).gds lef/$(level).lef netlist/$(level).v \
+  scan/$(level)_chains.csv $(foreach corner,$(HANDOFF_CORNERS),lib/$(level)_$(corner).lib spef/$(level)_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),sdc/$(level)_$(mode).sdc)) \
+  $(foreach level,$(HANDOFF_LEVELS_TIMED),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  timing/$(level)_$(mode)_$(corner).rpt))) timing/summary.csv $(call handoff_names,$(HANDOFF_POWER))
+
+# abstracts against their layouts, models ordered by corner, and the merged layouts
+handoff_check = python3 scripts/handoff_check.py $2 > $(HANDOFF_WORK)/checks/$1.txt || \
+  { cat $(HANDOFF_WORK)/checks/$1.txt; exit 1; }; tail -n 1 $(HANDOFF_WORK)/checks/$1.txt
+handoff_check_lef = $(call handoff_check,lef_$1,lef $(HANDOFF)/lef/$1.lef --def $2 --tech-lef $(TECH_LEF) \
+  --design $1 --top-layer $(call handoff_routing,$1,top_layer) \
+  --supply-layer $(call handoff_routing,$1,top_supply_layer) $3)
+handoff_check_lib = $(call handoff_check,lib_$1,liberty $(foreach corner,$(HANDOFF_CORNERS),\
+  --$(corner) $(HANDOFF)/lib/$1_$(corner).lib))
+handoff_check_gds = $(call handoff_check,gds_$1,gds $(HANDOFF)/gds/$1.gds --design $1 --cells $2)
+
+$(HANDOFF_STAMPS)/checks: $(addprefix $(HANDOFF)/,$(filter lef/% lib/% gds/%,$(HANDOFF_VIEWS))) $(TOP)/final.def \
+  $(SECTOR)/final.def $(TECH_LEF) signoff/soest_tex.limits.toml signoff/sector.limits.toml scripts/handoff_check.py \
+  FORCE
+	$(stamp)
+
+$(HANDOFF_WORK)/checks.ok: $(HANDOFF_STAMPS)/checks
+	rm -f $@ && mkdir -p $(HANDOFF_WORK)/checks
+	$(call handoff_check_lef,soest_tex,$(TOP)/final.def,--keepout)
+	$(call handoff_check_lef,sector,$(SECTOR)/final.def)
+	$(call handoff_check_lib,soest_tex)
+	$(call handoff_check_lib,sector)
+	$(call handoff_check_gds,soest_tex,sector $(TOP_MACROS))
+	$(call handoff_check_gds,sector,$(SECTOR_MACROS))
+	touch $@
+
+# the manifest: every view with its size and the commit that built its present content
+$(HANDOFF_STAMPS)/manifest: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS)) scripts/handoff_manifest.py FORCE
+	$(stamp)
+
+$(HANDOFF)/MANIFEST.tsv: $(HANDOFF_STAMPS)/manifest
+	python3 scripts/handoff_manifest.py --root $(HANDOFF) --out $@ --history $(HANDOFF_WORK)/history.tsv $(HANDOFF_VIEWS)
+
+# Other runs may rewrite the layouts while this one reads them, so every input is checked at the end against the
+# digest that its step took.
+handoff_unchanged = for stamp in $1/*; do sed '$$d' $$stamp | sha256sum --check --quiet --strict || \
+  { echo "FAIL $$stamp: an input changed while the views were made"; exit 1; }; done
+
+handoff: $(HANDOFF)/MANIFEST.tsv $(HANDOFF_WORK)/checks.ok
+	python3 scripts/handoff_check.py manifest $< --root $(HANDOFF) $(HANDOFF_VIEWS)
+	$(call handoff_unchanged,$(HANDOFF_STAMPS))
+	@echo "inputs unchanged since each step"
+
+# wrong inputs that the checks must refuse: the slow model as the fast one, an obstruction over the keep-out,
+# a view missing and another emptied in a linked copy of the views, and an input changed after its step
+HANDOFF_SELFTEST := $(HANDOFF_WORK)/selftest
+
+handoff-selftest: $(HANDOFF)/MANIFEST.tsv $(HANDOFF_WORK)/checks.ok
+	rm -rf $(HANDOFF_SELFTEST) && mkdir -p $(HANDOFF_SELFTEST)
+	! python3 scripts/handoff_check.py liberty --slow $(HANDOFF)/lib/soest_tex_slow.lib \
+	  --typ $(HANDOFF)/lib/soest_tex_typ.lib --fast $(HANDOFF)/lib/soest_tex_slow.lib > $(HANDOFF_SELFTEST)/liberty.txt
+	grep -m 1 "^FAIL .* not faster at each faster corner" $(HANDOFF_SELFTEST)/liberty.txt
+	size=$$(sed -n 's/^ *SIZE \([0-9.]*\) BY \([0-9.]*\) ;/\1 \2/p' $(HANDOFF)/lef/soest_tex.lef) && test -n "$$size" && \
+	  sed "/^  OBS$$/a\    LAYER Metal3 ;\n     RECT  0 0 $$size ;" $(HANDOFF)/lef/soest_tex.lef \
+	  > $(HANDOFF_SELFTEST)/blocked.lef
+	! cmp -s $(HANDOFF)/lef/soest_tex.lef $(HANDOFF_SELFTEST)/blocked.lef
+	! python3 scripts/handoff_check.py lef $(HANDOFF_SELFTEST)/blocked.lef --def $(TOP)/final.def --tech-lef $(TECH_LEF) \
+	  --design soest_tex --top-layer $(call handoff_routing,soest_tex,top_layer) \
+	  --supply-layer $(call handoff_routing,soest_tex,top_supply_layer) --keepout > $(HANDOFF_SELFTEST)/lef.txt
+	grep "^FAIL 1 obstructions in the keep-out, such as Metal3" $(HANDOFF_SELFTEST)/lef.txt
+	mkdir -p $(HANDOFF_SELFTEST)/views
+	cp -rl $(addprefix $(HANDOFF)/,$(sort $(foreach view,$(HANDOFF_VIEWS),$(firstword $(subst /, ,$(view)))))) \
+	  $(HANDOFF_SELFTEST)/views
+	rm $(HANDOFF_SELFTEST)/views/lef/soest_tex.lef $(HANDOFF_SELFTEST)/views/sdc/sector_func.sdc
+	touch $(HANDOFF_SELFTEST)/views/sdc/sector_func.sdc
+	! python3 scripts/handoff_check.py manifest $(HANDOFF)/MANIFEST.tsv --root $(HANDOFF_SELFTEST)/views $(HANDOFF_VIEWS) \
+	  > $(HANDOFF_SELFTEST)/manifest.txt
+	grep "^FAIL missing lef/soest_tex.lef" $(HANDOFF_SELFTEST)/manifest.txt
+	grep "^FAIL empty sdc/sector_func.sdc" $(HANDOFF_SELFTEST)/manifest.txt
+	cp -r $(HANDOFF_STAMPS) $(HANDOFF_SELFTEST)/stamps
+	sed -i '1{s/^0/1/;t;s/^./0/}' $(HANDOFF_SELFTEST)/stamps/copies
+	! ( $(call handoff_unchanged,$(HANDOFF_SELFTEST)/stamps) ) > $(HANDOFF_SELFTEST)/unchanged.txt 2>&1
+	grep "^FAIL .*/copies: an input changed while the views were made" $(HANDOFF_SELFTEST)/unchanged.txt
+
+clean-handoff:
+	rm -rf $(HANDOFF)
+
+.PHONY: handoff handoff-selftest clean-handoff

@@ -1,0 +1,79 @@
+set level $::env(TIMING_LEVEL)
+set mode $::env(TIMING_MODE)
+set corners $::env(TIMING_CORNERS)
+
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib $::env(TIMING_LIBS_[string toupper $corner]) {
+    read_liberty -corner $corner $lib
+  }
+}
+foreach netlist $::env(TIMING_NETLISTS) {
+  read_verilog $netlist
+}
+link_design $::env(TIMING_TOP)
+
+# parasitics before the constraints, as in sign-off, since the port budgets count from the clock arrival
+foreach corner $corners {
+  foreach {path spef} $::env(TIMING_SPEF_[string toupper $corner]) {
+    if {$path eq "."} {
+      read_spef -corner $corner $spef
+    } else {
+      read_spef -corner $corner -path $path $spef
+    }
+  }
+}
+
+# the flow's constraints in this mode, or a written mode file that must stand alone
+if {$::env(TIMING_SOURCE) eq "flow"} {
+  set ::env(SIGNOFF_MODE) $mode
+  set ::clock_tree_built 1
+  read_sdc $::env(TIMING_SDC)
+  set_propagated_clock [all_clocks]
+} else {
+  read_sdc $::env(TIMING_SDC)
+}
+
+# report_path_end takes its format and digits from the last report_checks
+with_output_to_variable unused {report_checks -format full_clock_expanded -digits 3 -group_path_count 1}
+
+set results [open $::env(TIMING_OUT) w]
+foreach corner $corners {
+  set scene [sta::find_scene $corner]
+  set line [list $level $mode $corner]
+  foreach side {max min} {
+    lappend line [format %.3f [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]]
+    lappend line [format %.3f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+  }
+  puts $results [join $line \t]
+  puts "timing: [join $line { }]"
+  if {![info exists ::env(TIMING_REPORTS)]} {
+    continue
+  }
+
+  # the five worst paths of all groups, one an endpoint
+  set report $::env(TIMING_REPORTS)/${level}_${mode}_$corner.rpt
+  set file [open $report w]
+  puts $file "$level, mode $mode, corner $corner"
+  puts $file [format "worst setup slack %s ns (total %s ns)" {*}[lrange $line 3 4]]
+  puts $file [format "worst hold slack %s ns (total %s ns)" {*}[lrange $line 5 6]]
+  close $file
+  foreach side {max min} title {setup hold} {
+    set ends [find_timing_paths -path_delay $side -scenes $corner -group_path_count 5 -endpoint_path_count 1 \
+      -sort_by_slack]
+    set ranked [lsort -real -index 0 [lmap end $ends {list [get_property $end slack] $end}]]
+    set text ""
+    foreach entry [lrange $ranked 0 4] {
+      with_output_to_variable path {sta::report_path_end [lindex $entry 1]}
+      append text $path
+    }
+    set file [open $report a]
+    puts $file "\nfive worst $title paths\n\n$text"
+    close $file
+  }
+}
+close $results
+
+if {[info exists ::env(TIMING_WRITE_SDC)]} {
+  write_sdc -no_timestamp -digits 6 $::env(TIMING_WRITE_SDC)
+}
