@@ -53,19 +53,25 @@ $(POWER)/soest_tex.spef: $(POWER_INPUTS)/soest_tex.odb $(POWER_INPUTS)/top_route
 	  PARASITICS_LIBS="$(POWER_LIBS_TYP) $(POWER_INPUTS)/sector_typ.lib" \
 	  $(call layout,scripts/parasitics.tcl,$(POWER)/logs/soest_tex_parasitics.log)
 
-# the bench's runs on the flat netlist: every signal dumped, then cut down to a window of trigger intervals
+# The bench's runs on the flat netlist, every signal dumped, then cut down to a steady window of four trigger
+# intervals that starts after the first event has left. The full run is the paced test, because the workload
+# test sends its last six events back to back.
 POWER_RUNS := full idle quarter
-power_test = $(if $(filter full,$1),workload,$1)
+POWER_WINDOW_INTERVALS := 4
+power_test = $(if $(filter full,$1),paced,$1)
+power_kind = $(if $(filter idle,$1),quiet,events)
+power_interval = $$(sed -n 's/^FIGURE event_spacing_cycles //p' $1/sim.log)
+power_window = python3 scripts/vcd_window.py --vcd $1 --bench $(POWER_BENCH_TOP) --name soest_tex --kind $2 \
+  --interval $(call power_interval,$3) --intervals $4 --out $5/window.vcd --summary $5/window.json $6
 
-$(POWER)/%/window.vcd $(POWER)/%/window.json $(POWER)/%/sim.log: $(POWER_NETLISTS) $(POWER_BENCH) scripts/vcd_window.py
+$(POWER)/%/window.vcd $(POWER)/%/window.json $(POWER)/%/ports.vcd $(POWER)/%/sim.log: $(POWER_NETLISTS) $(POWER_BENCH) \
+  scripts/vcd_window.py
 	mkdir -p $(@D) && rm -f $(@D)/dump.vcd
 	printf '%s\n' $(TOP_MODELS) $(POWER_NETLISTS) $(POWER_PACKAGES) $(POWER_BENCH) > $(@D)/files.f
 	$(call simulate_dump,$(@D)/files.f,$(POWER_BENCH_TOP),$(@D)/sim.log,+test=$(call power_test,$*),$(@D)/dump.vcd) \
 	  || { tail -n 30 $(@D)/sim.log; exit 1; }
 	grep -q "^BENCH PASS" $(@D)/sim.log || { tail -n 30 $(@D)/sim.log; exit 1; }
-	python3 scripts/vcd_window.py --vcd $(@D)/dump.vcd --bench $(POWER_BENCH_TOP) --name soest_tex \
-	  --interval $$(sed -n 's/^FIGURE event_spacing_cycles //p' $(@D)/sim.log) --out $(@D)/window.vcd \
-	  --summary $(@D)/window.json
+	$(call power_window,$(@D)/dump.vcd,$(call power_kind,$*),$(@D),$(POWER_WINDOW_INTERVALS),$(@D),--ports $(@D)/ports.vcd)
 	rm $(@D)/dump.vcd
 
 # power of each run at the typical corner, and of every instance
@@ -82,19 +88,23 @@ POWER_REPORTS := $(foreach run,$(POWER_RUNS),$(POWER)/$(run)/instances.tsv)
 POWER_IDLE_PCT := 15
 POWER_QUARTER_PCT := 40
 power_figures = python3 scripts/power_figures.py --full $1 --idle $2 --quarter $3 --period $(POWER_PERIOD) \
-  --idle-limit $(POWER_IDLE_PCT) --quarter-limit $(POWER_QUARTER_PCT) --out $4
+  --idle-limit $(POWER_IDLE_PCT) --quarter-limit $(POWER_QUARTER_PCT) --least-intervals $(POWER_WINDOW_INTERVALS) \
+  --out $4
 
 $(POWER)/figures.ok: $(POWER_REPORTS) scripts/power_figures.py
 	rm -f $@
 	$(call power_figures,$(POWER)/full,$(POWER)/idle,$(POWER)/quarter,$(POWER)/figures.txt)
 	touch $@
 
-# three wrong inputs that the figures must refuse: the full run's activity in place of the idle run's, a report
-# left out, and activity read at the wrong level of the bench
+# Wrong inputs that the figures must refuse: the full run's activity in place of the idle run's, a report left
+# out, activity read at the wrong level of the bench, and a window of two intervals. Wrong windows cut from the
+# runs' port copies must fail too: one that starts with the first paced event, one over the run's start, and a
+# quiet one before the idle run's event.
 POWER_SELFTEST := $(POWER)/selftest/power
 power_keep = mkdir -p $2 && cp $(addprefix $1/,$3) $2
+power_json = $$(python3 -c "import json; window = json.load(open('$1/window.json')); print($2)")
 
-power-selftest: $(POWER_REPORTS) scripts/power_figures.py scripts/power_report.tcl
+power-selftest: $(POWER_REPORTS) scripts/power_figures.py scripts/power_report.tcl scripts/vcd_window.py
 	rm -rf $(POWER_SELFTEST) && mkdir -p $(POWER_SELFTEST)
 	$(call power_keep,$(POWER)/full,$(POWER_SELFTEST)/full_as_idle,sim.log window.json power.log instances.tsv)
 	! $(call power_figures,$(POWER)/full,$(POWER_SELFTEST)/full_as_idle,$(POWER)/quarter,$(POWER_SELFTEST)/full_as_idle.txt) \
@@ -111,8 +121,27 @@ power-selftest: $(POWER_REPORTS) scripts/power_figures.py scripts/power_report.t
 	! $(call power_figures,$(POWER)/full,$(POWER_SELFTEST)/wrong_scope,$(POWER)/quarter,$(POWER_SELFTEST)/wrong_scope.txt) \
 	  > /dev/null
 	grep "^FAIL idle: 0.0% of the pins annotated" $(POWER_SELFTEST)/wrong_scope.txt
+	$(call power_keep,$(POWER)/full,$(POWER_SELFTEST)/short,sim.log power.log instances.tsv)
+	$(call power_window,$(POWER)/full/ports.vcd,events,$(POWER)/full,2,$(POWER_SELFTEST)/short)
+	! $(call power_figures,$(POWER_SELFTEST)/short,$(POWER)/idle,$(POWER)/quarter,$(POWER_SELFTEST)/short.txt) > /dev/null
+	grep "^FAIL full: window of [0-9]* cycles, under $(POWER_WINDOW_INTERVALS) trigger intervals" $(POWER_SELFTEST)/short.txt
+	mkdir -p $(POWER_SELFTEST)/first_in_flight
+	! $(call power_window,$(POWER)/full/ports.vcd,events,$(POWER)/full,$(POWER_WINDOW_INTERVALS),$\
+	  $(POWER_SELFTEST)/first_in_flight,--start $(call power_json,$(POWER)/full,window['first_event']['header'])) \
+	  > $(POWER_SELFTEST)/first_in_flight/log
+	grep "^FAIL the first event of the train, .* has not left by the window's start" $(POWER_SELFTEST)/first_in_flight/log
+	mkdir -p $(POWER_SELFTEST)/run_start
+	! $(call power_window,$(POWER)/full/ports.vcd,events,$(POWER)/full,$(POWER_WINDOW_INTERVALS),$\
+	  $(POWER_SELFTEST)/run_start,--start $(call power_json,$(POWER)/full,window['events'][0]['header'])) \
+	  > $(POWER_SELFTEST)/run_start/log
+	grep "^FAIL event headers at cycles .* not every [0-9]* cycles through the window" $(POWER_SELFTEST)/run_start/log
+	mkdir -p $(POWER_SELFTEST)/quiet_early
+	! $(call power_window,$(POWER)/idle/ports.vcd,quiet,$(POWER)/idle,$(POWER_WINDOW_INTERVALS),$\
+	  $(POWER_SELFTEST)/quiet_early,--start $(call power_json,$(POWER)/idle,window['events'][0]['header'])) \
+	  > $(POWER_SELFTEST)/quiet_early/log
+	grep "^FAIL [0-9]* busy cycles in the quiet window" $(POWER_SELFTEST)/quiet_early/log
 
-# static drop at 1.25 times the workload's power: the top fed at its taps with each sector as one block current,
+# static drop at 1.25 times full power (the paced run): the top fed at its taps with each sector as one block current,
 # and the hottest sector alone fed over its pins
 POWER_IR := $(POWER)/ir
 POWER_IR_SCALE := 1.25
@@ -125,7 +154,7 @@ ir_top = mkdir -p $1 && IR_TAPS=$4 $(call ir_run,$(IR_TOP_LEFS),$(POWER_LIBS_TYP
   $(POWER_INPUTS)/soest_tex.def,$1,$2,4.0,$3)
 ir_sector = mkdir -p $1 && IR_INSTANCES="$(POWER_SECTORS)" $(call ir_run,$(IR_SECTOR_LEFS),$(POWER_LIBS_TYP),$\
   $(POWER_INPUTS)/sector.def,$1,$2,1.5,$3)
-# each level's share of the drop at the workload's power is its sign-off limit, and the two add up
+# each level's share of the drop at full power is its sign-off limit, and the two add up
 ir_drop_pct = $(shell python3 -c "import tomllib; print(tomllib.load(open('signoff/$1.limits.toml', 'rb'))['limits']['ir_drop_pct'])")
 POWER_IR_TOP_PCT := $(call ir_drop_pct,soest_tex)
 POWER_IR_SECTOR_PCT := $(call ir_drop_pct,sector)
@@ -194,4 +223,4 @@ clean-power:
 
 .PHONY: power-figures power-selftest ir-maps ir-selftest flat-timing flat-timing-selftest clean-power
 .SECONDARY: $(foreach run,$(POWER_RUNS),$(POWER)/$(run)/window.vcd $(POWER)/$(run)/window.json $(POWER)/$(run)/sim.log \
-  $(POWER)/$(run)/power.log)
+  $(POWER)/$(run)/ports.vcd $(POWER)/$(run)/power.log)

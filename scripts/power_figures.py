@@ -76,6 +76,7 @@ def main():
     parser.add_argument("--idle-limit", type=float, default=15.0, help="idle over full, cells, in percent")
     parser.add_argument("--quarter-limit", type=float, default=40.0, help="quarter over full, total, in percent")
     parser.add_argument("--annotated-limit", type=float, default=95.0, help="least share of annotated pins")
+    parser.add_argument("--least-intervals", type=int, default=4, help="shortest window in trigger intervals")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -90,6 +91,17 @@ def main():
                 faults.append(f"{run['name']}: {run['annotated']:.1%} of the pins annotated, under {args.annotated_limit}%")
             if abs(window["period_ns"] - args.period) > 0.01 * args.period:
                 faults.append(f"{run['name']}: clk period {window['period_ns']} ns, not within 1% of {args.period} ns")
+            if run["interval"] is None:
+                continue
+            if window.get("interval") != run["interval"]:
+                faults.append(f"{run['name']}: window cut at {window.get('interval')} cycles an event, "
+                              f"the bench's interval is {run['interval']}")
+            if window["cycles"] < args.least_intervals * run["interval"]:
+                faults.append(f"{run['name']}: window of {window['cycles']} cycles, under {args.least_intervals} "
+                              f"trigger intervals of {run['interval']}")
+            first = window.get("first_event")
+            if not first or first["trailer"] is None or first["trailer"] >= window["start_cycle"]:
+                faults.append(f"{run['name']}: the first event has not left by the window's start")
         lengths = {run["window"]["cycles"] for run in runs.values()}
         if len(lengths) != 1:
             faults.append(f"the windows differ in length: {sorted(lengths)} cycles")
@@ -112,17 +124,19 @@ def main():
 
         window = full["window"]
         lines.append(f"Power at the typical corner over {window['cycles']} cycles of clk "
-                     f"({window['window_ns']:.1f} ns at {window['period_ns']} ns) in each run.")
+                     f"({window['window_ns']:.1f} ns at {window['period_ns']} ns) in each run, "
+                     f"from after the first event has left.")
         lines.append("")
-        header = ("run", "test", "window (cycles)", "events", "spacing (cycles)", "cells (mW)", "SRAM (mW)",
+        header = ("run", "test", "window (cycles)", "event headers (cycle)", "first out", "cells (mW)", "SRAM (mW)",
                   "total (mW)", "annotated")
         rows = []
         for run in runs.values():
             window = run["window"]
-            spacing = " ".join(str(value) for value in window["spacing_in_window"]) or "none"
+            headers = " ".join(str(value) for value in window.get("header_cycles_in_window", [])) or "none"
+            first = window.get("first_event") or {}
             rows.append((run["name"], run["test"],
                          f"{window['start_cycle']} to {window['start_cycle'] + window['cycles']}",
-                         str(window["events_in_window"]), spacing, f"{1e3 * run['cells_w']:.2f}",
+                         headers, str(first.get("trailer")), f"{1e3 * run['cells_w']:.2f}",
                          f"{1e3 * run['memories_w']:.2f}", f"{1e3 * run['total_w']:.2f}",
                          f"{100 * run['annotated']:.1f}%"))
         widths = [max(len(row[i]) for row in rows + [header]) for i in range(len(header))]
