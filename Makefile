@@ -113,8 +113,8 @@ $(SECTOR)/5_route.odb $(SECTOR)/5_route.def &: $(SECTOR_STAMPS)/route
 	grep -h "GRT-9010\|^route:" $(SECTOR)/logs/5_route.log || true
 
 # sector final database, netlist and timing on extracted wires
-$(SECTOR_STAMPS)/final: $(SECTOR)/5_route.odb $(SECTOR_SDC) flow/common/finish.tcl flow/sector/settings.tcl \
-  flow/common/libs.tcl flow/common/checks.tcl flow/common/reports.tcl $(SECTOR_LIBS_FAST) FORCE
+$(SECTOR_STAMPS)/final: $(SECTOR)/5_route.odb $(SECTOR_SDC) flow/common/finish.tcl flow/common/lef_resistance.tcl \
+  flow/sector/settings.tcl flow/common/libs.tcl flow/common/checks.tcl flow/common/reports.tcl $(SECTOR_LIBS_FAST) FORCE
 	$(stamp)
 
 $(SECTOR)/6_final.odb $(SECTOR)/6_final.def $(SECTOR)/final.def $(SECTOR)/final.v &: $(SECTOR_STAMPS)/final

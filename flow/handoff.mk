@@ -59,12 +59,12 @@ HANDOFF_DB_sector := $(SECTOR)/6_final.odb
 HANDOFF_DB_soest_tex := $(TOP)/6_final.odb
 handoff_spef = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/spef/$1_$(corner).spef)
 
-$(HANDOFF_STAMPS)/parasitics_sector: $(HANDOFF_DB_sector) scripts/handoff_parasitics.tcl flow/soest_tex/settings.tcl \
-  $(PLATFORM_DIR)/rcx_patterns.rules FORCE
+$(HANDOFF_STAMPS)/parasitics_sector: $(HANDOFF_DB_sector) scripts/handoff_parasitics.tcl \
+  flow/common/lef_resistance.tcl flow/soest_tex/settings.tcl $(PLATFORM_DIR)/rcx_patterns.rules FORCE
 	$(stamp)
 
 $(HANDOFF_STAMPS)/parasitics_soest_tex: $(HANDOFF_DB_soest_tex) scripts/handoff_parasitics.tcl \
-  flow/soest_tex/settings.tcl $(PLATFORM_DIR)/rcx_patterns.rules FORCE
+  flow/common/lef_resistance.tcl flow/soest_tex/settings.tcl $(PLATFORM_DIR)/rcx_patterns.rules FORCE
 	$(stamp)
 
 $(call handoff_spef,%) &: $(HANDOFF_STAMPS)/parasitics_%

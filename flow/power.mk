@@ -43,11 +43,12 @@ $(POWER_COPIES) $(POWER_INPUTS)/top_routed &: FORCE
 	@echo "power inputs: top $(POWER_TOP_STAGE), sector final"
 
 # parasitics: the routed sector extracted, the top extracted once routed and estimated before
-$(POWER)/sector.spef: $(POWER_INPUTS)/sector.odb scripts/parasitics.tcl
+$(POWER)/sector.spef: $(POWER_INPUTS)/sector.odb scripts/parasitics.tcl flow/common/lef_resistance.tcl
 	PARASITICS_DB=$< PARASITICS_MODE=extract PARASITICS_RULES=$(PLATFORM_DIR)/rcx_patterns.rules PARASITICS_SPEF=$@ \
 	  $(call layout,scripts/parasitics.tcl,$(POWER)/logs/sector_parasitics.log)
 
-$(POWER)/soest_tex.spef: $(POWER_INPUTS)/soest_tex.odb $(POWER_INPUTS)/top_routed scripts/parasitics.tcl
+$(POWER)/soest_tex.spef: $(POWER_INPUTS)/soest_tex.odb $(POWER_INPUTS)/top_routed scripts/parasitics.tcl \
+  flow/common/lef_resistance.tcl
 	PARASITICS_DB=$< PARASITICS_MODE=$(if $(filter 1,$(POWER_TOP_ROUTED)),extract,estimate) \
 	  PARASITICS_RULES=$(PLATFORM_DIR)/rcx_patterns.rules PARASITICS_SPEF=$@ \
 	  PARASITICS_LIBS="$(POWER_LIBS_TYP) $(POWER_INPUTS)/sector_typ.lib" \

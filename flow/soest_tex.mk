@@ -16,7 +16,8 @@ $(SECTOR_VIEWS)/% $(SECTOR_STAMPS)/views: export VIEWS := $(SECTOR_VIEWS)
 $(SECTOR_VIEWS)/% $(SECTOR_STAMPS)/views: export VIEW_SDC := $(SECTOR_VIEWS)/sector.sdc
 $(SECTOR_VIEWS)/% $(SECTOR_STAMPS)/views: export VIEW_SOURCE := $(SECTOR_VIEW_SOURCE)
 
-$(SECTOR_STAMPS)/views: $(SECTOR)/$(SECTOR_VIEW_SOURCE).odb $(SECTOR_SDC) flow/common/abstract.tcl flow/sector/settings.tcl \
+$(SECTOR_STAMPS)/views: $(SECTOR)/$(SECTOR_VIEW_SOURCE).odb $(SECTOR_SDC) flow/common/abstract.tcl \
+  flow/common/lef_resistance.tcl flow/sector/settings.tcl \
   flow/common/libs.tcl flow/common/checks.tcl $(SECTOR_LIBS_TYP) $(SECTOR_LIBS_FAST) FORCE
 	$(stamp)
 
@@ -106,7 +107,8 @@ $(TOP)/5_route.odb $(TOP)/5_route.def &: $(TOP_STAMPS)/route
 	grep -h "GRT-9010\|^route:" $(TOP)/logs/5_route.log || true
 
 # top final database, netlist and timing on extracted wires
-$(TOP_STAMPS)/final: $(TOP)/5_route.odb $(TOP_SDC) $(TOP_LIBS_FAST) flow/soest_tex/finish.tcl flow/soest_tex/settings.tcl \
+$(TOP_STAMPS)/final: $(TOP)/5_route.odb $(TOP_SDC) $(TOP_LIBS_FAST) flow/soest_tex/finish.tcl \
+  flow/common/lef_resistance.tcl flow/soest_tex/settings.tcl \
   flow/soest_tex/reports.tcl flow/common/libs.tcl flow/common/checks.tcl flow/common/reports.tcl FORCE
 	$(stamp)
 

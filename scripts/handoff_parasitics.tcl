@@ -1,4 +1,6 @@
+source flow/common/lef_resistance.tcl
 read_db $::env(PARASITICS_DB)
+restore_lef_resistance
 extract_parasitics -ext_model_file $::env(PARASITICS_RULES)
 write_spef $::env(PARASITICS_EXTRACTED)
 

@@ -1,3 +1,4 @@
+source flow/common/lef_resistance.tcl
 source flow/$::env(DESIGN)/settings.tcl
 source flow/common/checks.tcl
 set_thread_count $::env(THREADS)
@@ -23,6 +24,7 @@ foreach net [[ord::get_db_block] getNets] {
 }
 if {$routed} {
   set_propagated_clock [all_clocks]
+  restore_lef_resistance
   extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 } else {
   estimate_parasitics -placement

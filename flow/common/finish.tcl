@@ -1,3 +1,4 @@
+source flow/common/lef_resistance.tcl
 source flow/$::env(DESIGN)/settings.tcl
 set corners $timing_corners
 source flow/common/libs.tcl
@@ -32,6 +33,7 @@ write_def $::env(RESULTS)/6_final.def
 write_verilog -remove_cells $fill_cells $::env(RESULTS)/6_final.v
 
 # timing on extracted wires
+restore_lef_resistance
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 report_stage 6_final
 report_corners 6_final

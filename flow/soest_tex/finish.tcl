@@ -1,3 +1,4 @@
+source flow/common/lef_resistance.tcl
 source flow/soest_tex/settings.tcl
 set corners $timing_corners
 source flow/common/libs.tcl
@@ -34,6 +35,7 @@ write_def $::env(RESULTS)/6_final.def
 write_verilog -remove_cells $fill_cells $::env(RESULTS)/6_final.v
 
 # timing on extracted wires, with sign-off's spread of capacitance at each corner
+restore_lef_resistance
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(RESULTS)/6_final.spef
 set file [open $::env(RESULTS)/6_final.spef]
