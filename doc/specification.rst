@@ -290,6 +290,14 @@ synchronized flush that blocks transfers. The flush is synchronized in two
 stages and the Gray pointers in three, so the flush always acts before a
 cleared pointer is seen. In ``scan_mode`` the synchronizers are bypassed.
 
+After ``rst_n`` alone, with ``trk_rst_n`` high, ``trk_ready`` rises again 15
+to 19 cycles of ``clk`` after the release, at the nominal clock periods. The
+read side leaves reset through its two stages, waits two cycles for its
+acknowledge synchronizer, which resets high, to see the write side's
+acknowledge low, and then requests the flush. The request, the acknowledge,
+its release and the read side's running flag each cross in two stages, and
+the cleared write pointer in three.
+
 Memory BIST
 -----------
 
@@ -297,11 +305,21 @@ The TAP's ``MBIST_CTRL`` requests BIST. The request crosses into ``clk``,
 stops admission and waits until no event is in flight. Every strip ready and
 the track port's ready are then held low, the SRAM enables are held low for
 one cycle on each side of each BIST enable edge, and each SRAM runs March C-
-through its BIST port at speed, all fourteen together. A withdrawn request or
-``jtag_trst_n`` stops BIST at its next safe cycle. The partition clock gate
-stays on during BIST, also in a masked sector. Afterwards ``TABLES_LOADED``
-is 0, the track store is empty, and events are closed with the flag until the
-tables are loaded again.
+through its BIST port at speed, all fourteen together. A run is complete when
+every engine has finished, and once the hold is released ``MBIST_STAT`` shows
+running 0 and done 1, with the failure bit of each memory.
+
+Each engine makes ten accesses to each of the 256 words, so a complete run
+holds every strip ready low for 2569 cycles of ``clk``. Of these, 2560 are
+accesses, and 9 are the engines' entry and exit and the sectors' start and
+done registers. The hold adds 4 cycles before the engines start and 16
+cycles of settling after the last one has finished, so ``trk_ready`` is low
+for 2589 cycles, give or take a cycle of its synchronizer.
+
+A withdrawn request or ``jtag_trst_n`` stops BIST at its next safe cycle. The
+partition clock gate stays on during BIST, also in a masked sector.
+Afterwards ``TABLES_LOADED`` is 0, the track store is empty, and events are
+closed with the flag until the tables are loaded again.
 
 Test and power management
 -------------------------
@@ -316,7 +334,11 @@ the test enable on ``scan_en``. A sector's partition gate is on while the
 partition holds work and for seven cycles after, so that the banks' read
 pipeline and error pulses can finish. Work is a bank write or list push from a
 link, a list entry, an event end, an armed error injection, a busy pairing
-engine or BIST, in a masked sector too. The link input stage, the
+engine or BIST, in a masked sector too. The pairing core and the point
+conversion share a gate of their own. It is on only in a cycle in which a u
+cluster or an event end enters the core or a slice, pair token or conversion
+stage is valid, and stays off while the partition clock runs for the links
+and banks alone. The link input stage, the
 configuration path and the geometry table stay on the free clock. The top's
 32 match lanes share a gate that is on while windows are written, points
 arrive, a window set is cleared or an event is handed over, and for one cycle

@@ -392,6 +392,15 @@ package tex_model_pkg;
       tracks.delete();
     endfunction
 
+    // a track that was still on its way to the store when BIST emptied it, stored afterwards and counted once
+    function void keep_track(logic [63:0] word);
+      int stored;
+
+      stored = tracks_stored;
+      track_taken(word);
+      tracks_stored = stored;
+    endfunction
+
     // link receive
 
     function void link_word(int link, logic [31:0] word);
