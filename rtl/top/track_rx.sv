@@ -98,7 +98,10 @@ module track_rx (
         closed_any <= 1'b1;
       end
       late_track <= fifo_valid & late;
-      if (accept) begin
+      // a track taken but not yet written when BIST empties the store goes with the store's contents
+      if (store_clear) begin
+        stage_valid <= 1'b0;
+      end else if (accept) begin
         stage_valid <= 1'b1;
       end else if (stage_done) begin
         stage_valid <= 1'b0;
