@@ -76,6 +76,16 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 puts "place: $added more port buffers"
 
+# repair must not hang a load on a port net ahead of its buffer, as hold repair did on trk_rst_n
+set port_nets {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] eq "SIGNAL" && [$bterm getName] ni $clock_ports} {
+    lappend port_nets [[$bterm getNet] getName]
+  }
+}
+set_dont_touch [get_nets $port_nets]
+puts "place: [llength $port_nets] port nets kept as they are"
+
 global_placement -timing_driven -density $place_density
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
