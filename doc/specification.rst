@@ -321,6 +321,12 @@ partition clock gate stays on during BIST, also in a masked sector.
 Afterwards ``TABLES_LOADED`` is 0, the track store is empty, and events are
 closed with the flag until the tables are loaded again.
 
+The store is emptied as the hold ends, together with a track that it has
+taken from the track FIFO but not yet written, which is neither stored nor
+counted in ``STATUS``. Tracks still in the FIFO are stored after BIST. Once
+the tables are loaded again their events complete, and the event of the
+dropped track ends with the timeout flag.
+
 Test and power management
 -------------------------
 

@@ -392,13 +392,18 @@ package tex_model_pkg;
       tracks.delete();
     endfunction
 
-    // a track that was still on its way to the store when BIST emptied it, stored afterwards and counted once
+    // a track still in the track FIFO when BIST emptied the store, stored afterwards and counted once
     function void keep_track(logic [63:0] word);
       int stored;
 
       stored = tracks_stored;
       track_taken(word);
       tracks_stored = stored;
+    endfunction
+
+    // a track in the store's write stage when BIST emptied the store, never written, so taken off the count
+    function void drop_track(logic [63:0] word);
+      if (!word[50]) tracks_stored = (tracks_stored - 1) & 'hff;
     endfunction
 
     // link receive
