@@ -133,3 +133,67 @@ it.
      - a request stops admission only; links finish the admitted event
        before ready is held low
      - ``tb`` bist
+
+Findings on the landed design
+-----------------------------
+
+A reading of the landed design, its records and its views added the rows
+below. Each gives the finding, the change to the design, its flow or its
+tests, and the run that shows the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - #
+     - finding
+     - severity
+     - change
+     - covered by
+   * - L1
+     - The SEC-DED encoder and decoder each build the same check matrix.
+     - minor
+     - the matrix is written once in ``secded_pkg`` and used by both; the
+       synthesized netlists of both levels are unchanged
+     - equivalence of the new RTL with both signed-off netlists, run
+       ``closure``
+   * - L2
+     - The n-well and implant of the cells beside the keep-out reach 0.24 um
+       into it, which must be empty on every layer.
+     - major
+     - the rows beside the keep-out end a site short of it
+     - own check ``check-keepout`` on the merged GDS, run ``closure``
+   * - L3
+     - The flow's extraction read the platform's wire estimate for the
+       layers' resistance, so the partition's views, the flat timing and the
+       power flow differed from sign-off (0.122 against 0.195 ns on the
+       partition's worst path).
+     - major
+     - every extraction takes the technology LEF's resistances
+     - flat timing and hand-off timing against sign-off, run ``closure``
+   * - L4
+     - The power figures were measured over 600 cycles, shorter than four
+       trigger intervals, and the full run included back-to-back events.
+     - minor
+     - one window of four trigger intervals after the first event has left,
+       in all three runs; the full run paces every event at the trigger
+       interval
+     - ``tb`` paced, own check ``power-figures`` and its self-test
+   * - L5
+     - A track that the store has taken but not written when BIST begins
+       waits out the hold, is written after BIST has emptied the store into
+       a slot marked empty, counts as stored, and its event ends with a
+       timeout.
+     - major
+     - the store's write stage is emptied with the store, so the track is
+       neither written nor counted; tracks still in the FIFO are stored
+       after BIST
+     - ``tb`` bist
+   * - L6
+     - Mutants that no test caught: at the top the return of ``trk_ready``
+       after ``rst_n`` had no specified time, and no test sent tracks into
+       the store as the BIST hold began or measured the hold.
+     - minor
+     - the specification gives the return time and the hold lengths, and the
+       bench checks them and sends tracks into the hold
+     - ``tb`` reset, ecc and bist; mutation check, run ``closure``

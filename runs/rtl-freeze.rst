@@ -57,5 +57,17 @@ Changes after the freeze
        stale pre-reset counters whenever an even number of STATUS or
        MBIST_STAT loads had gone before, because the snapshot registers
        have no reset and the request toggle kept its parity.
+   * - The SEC-DED check matrix is written once, in ``secded_pkg``, and the
+       encoder and decoder take it from there.
+     - The duplicate-code report and the design review (row L1). Both
+       levels synthesize to the same netlists as before, and the
+       equivalence checker proves the new RTL equal to both signed-off
+       netlists (run ``closure``).
+   * - The track receiver empties its store write stage when BIST empties
+       the store.
+     - A bench check that sent tracks into the store as the BIST hold
+       began: the track waiting in the write stage was written after BIST
+       into a slot marked empty, counted as stored, and its event ended with
+       a timeout (design review row L5).
 
 Both benches pass on the changed RTL with coverage over 90%.
