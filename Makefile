@@ -235,8 +235,9 @@ FINAL_NETLISTS := TEST_NETLIST_SECTOR=$(SECTOR)/final.v TEST_NETLIST_TOP=$(TOP)/
 OWN_CHECKS := check-floorplan check-floorplan-top check-keepout check-gating-sector scan-flush-sector scan-flush-top \
   xprop-sector xprop-top power-figures ir-maps flat-timing
 
-# RELEASE=1 judges by the release bars, under which nothing may stay open
-SIGNOFF_FLAGS := --record $(if $(filter 1,$(RELEASE)),--release)
+# RELEASE=1 judges by the release bars, under which nothing may stay open, against the figures that an earlier
+# run recorded in runs/signoff.csv; without it the run records its figures there
+SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release,--record)
 
 signoff: $(SECTOR)/final.gds $(TOP)/final.gds
 	@mkdir -p build/logs
