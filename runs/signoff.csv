@@ -26,11 +26,11 @@ soest_tex,die_area_um2,9.49054e+06
 soest_tex,event_latency_over_bound,-70
 soest_tex,excepted_endpoints,948
 soest_tex,exceptions,10
-soest_tex,hold_slack_ns,0.106148
+soest_tex,hold_slack_ns,0.108257
 soest_tex,max_delays_ns,7.352
 soest_tex,period_ns,7.352
-soest_tex,power_mw,83.3838
-soest_tex,setup_slack_ns,0.208395
-soest_tex,synth_cells,58100
+soest_tex,power_mw,83.602
+soest_tex,setup_slack_ns,0.286824
+soest_tex,synth_cells,58942
 soest_tex,timed_endpoints,74636
-soest_tex,wire_length_um,5.83316e+06
+soest_tex,wire_length_um,5.90911e+06
