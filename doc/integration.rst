@@ -269,7 +269,8 @@ In ``shift`` every data, scan and TAP port has 25% of the 40 ns period,
 taken outside on the next rising one. The budgets assume that an
 ``sg13g2_buf_4`` drives each clock input, an ``sg13g2_buf_2`` each other
 input, and that each output carries 20 fF. Every switching port meets a
-buffer inside the block (run ``signoff-clean``).
+buffer inside the block, and repair never hangs a load on a port net ahead
+of its buffer (run ``release-1.0``).
 
 Clocks and resets
 -----------------
@@ -370,7 +371,7 @@ end flops of the delivered netlist are in ``scan/soest_tex_chains.csv``.
      - about 540
 
 All 21 chains were flushed through the final netlist in 5,507 cycles (run
-``signoff-clean``).
+``release-1.0``).
 
 Memory BIST is requested by loading ``MBIST_CTRL`` (0100) and writing 1 in
 Update-DR, and withdrawn by writing 0. ``MBIST_STAT`` (0101) reports whether
@@ -463,8 +464,8 @@ analysis, as ``flow/soest_tex/settings.tcl`` and the ``[power]`` sources of
      - 3217.44, 32.58
 
 With ideal sources at these taps the static drop at 1.25 times full power is
-1.251% on VDD (1.100% in the top level, 0.151% in a partition) and 1.163% on
-VSS, against the specification's 2% (run ``signoff-clean``).
+1.308% on VDD (1.158% in the top level, 0.150% in a partition) and 1.239% on
+VSS, against the specification's 2% (run ``release-1.0``).
 
 Keep-out
 --------
@@ -498,7 +499,10 @@ Inputs on a partition's east and west sides have no row near them, so their
 nets are routed on Metal5 and TopMetal1, with the diode in the band, and
 drop to the pin in a short stack. The router's own antenna repair follows on
 the global routes with a 20% ratio margin. The sign-off antenna check, by
-the technology LEF's rules, passes at both levels (run ``signoff-clean``).
+the technology LEF's rules, passes at both levels (run ``release-1.0``).
+The kit's antenna deck, read strictly on the final GDS of the top, finds no
+net at its limit of 200. The worst ratio lies between 195 and 200, on 17
+cells, one of them near a partition edge (run ``closure``).
 
 Left to the chip
 ----------------
@@ -519,10 +523,11 @@ Left to the chip
        a driver joined only through a higher metal.
    * - static drop
      - The chip analyses its own grid with the block's current drawn at the
-       six taps a rail. The block's full-load power is 124.61 mW at the
-       typical corner (110.76 mW cells, 13.85 mW SRAMs), about 104 mA at
-       1.2 V, in run ``signoff-clean``. The release run will replace this
-       figure. The block's own drop analysis draws 1.25 times that power.
+       six taps a rail. The block's full-load power is 123.96 mW at the
+       typical corner (110.30 mW cells, 13.66 mW SRAMs), about 103 mA at
+       1.2 V, with every event at the trigger interval (run
+       ``release-1.0``). The block's own drop analysis draws 1.25 times
+       that power.
    * - pad ring
      - The block has no pads. The chip provides the pads and drivers of
        every port, within the drivers and loads that the budgets assume.
@@ -540,16 +545,15 @@ Not checked at block level
      - state
    * - metal density
      - The sign-off DRC notes that density was not checked (run
-       ``signoff-clean``).
+       ``release-1.0``).
    * - the kit's extra DRC rules
-     - Left out at both levels in ``signoff-clean``, as the sign-off
-       command does above 10,000 cells. They found no marker on the earlier
-       layouts of runs ``signoff-sector`` and ``signoff-top``, and were not
-       run on the delivered layout.
+     - Left out of the release run, as the sign-off command does above
+       10,000 cells. They ran once on the delivered layouts of both levels
+       (run ``closure``), with no marker.
    * - antennas across the partition edge
      - The sign-off antenna check reads the partition as its abstract. The
-       stricter count on the merged GDS is a check of its own, and no run in
-       ``runs/`` records it.
+       kit's deck read strictly on the merged GDS was run once by hand (run
+       ``closure``), and is not part of ``make signoff``.
    * - drop
      - Static only, at the typical corner, from each instance's power of
        the full run. No dynamic or transistor-level drop analysis and no
@@ -560,8 +564,8 @@ Not checked at block level
      - Sign-off times the top level with the partition's models as given,
        so its slack leaves out the paths inside the partitions. Flat
        timing across both levels is the project's own check, and passes in
-       every mode and corner (run ``signoff-clean``: ``func`` setup
-       +0.122 ns, hold +0.053 ns). No run compares the block's models in
+       every mode and corner (run ``release-1.0``: ``func`` setup
+       +0.102 ns, hold +0.056 ns). No run compares the block's models in
        ``lib/`` with flat timing.
    * - strip input budget
      - Hold repair at the top can add delay cells to a strip input beyond
@@ -573,6 +577,6 @@ Not checked at block level
        its own. Its paths are those of ``func``, apart from the reset
        bypass.
    * - top-level equivalence to the RTL
-     - The sign-off rtl check compares 307 of 35,500 points (the track
+     - The sign-off rtl check compares 308 of 35,500 points (the track
        store's write data) by 20,000 random cycles rather than by proof
-       (run ``signoff-clean``).
+       (run ``release-1.0``).

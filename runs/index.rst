@@ -68,8 +68,18 @@ estimated from placement. Area is the cells' and macros' area over the core.
      - 0.000
      - met
      - 0
-     - not finished
-     - not recorded
+     - 0 (main and extra rules)
+     - not kept
+   * - rtl-freeze
+     - both
+     - 9aa8e19
+     - RTL frozen, outlines measured
+     -
+     -
+     -
+     -
+     -
+     -
    * - power-and-timing
      - both
      - 61e9819
@@ -100,6 +110,36 @@ estimated from placement. Area is the cells' and macros' area over the core.
      - 0
      - 0
      - 1,641,340 (top level's own)
+   * - closure
+     - soest_tex
+     - 63eaa98 to 8276b62
+     - findings on the landed design: keep-out, extraction, port nets
+     - +0.287 (72 slack items)
+     - 0.000
+     - +0.108
+     - 0
+     - 0 (main and extra rules)
+     -
+   * - closure-signoff
+     - sector
+     - b74393c
+     - clean build, signed off, figures recorded
+     - +0.195
+     - 0.000
+     - +0.049
+     - 0
+     - 0 (main and extra rules)
+     - 736,228
+   * - closure-signoff
+     - soest_tex
+     - b74393c
+     - clean build, signed off, figures recorded
+     - +0.287
+     - 0.000
+     - +0.108
+     - 0
+     - 0 (main rules)
+     - 1,641,340 (top level's own)
 
 Records
 -------
@@ -115,3 +155,5 @@ Records
    power-and-timing
    rtl-freeze
    signoff-clean
+   closure
+   release-1.0
