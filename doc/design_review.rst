@@ -169,8 +169,9 @@ tests, and the run that shows the result.
        power flow differed from sign-off (0.122 against 0.195 ns on the
        partition's worst path).
      - major
-     - every extraction takes the technology LEF's resistances
-     - flat timing and hand-off timing against sign-off, run ``closure``
+     - every extraction takes the technology LEF's resistances; a gap of
+       0.09 ns to sign-off's extraction remains, its cause not found
+     - hand-off timing against sign-off, run ``closure``
    * - L4
      - The power figures were measured over 600 cycles, shorter than four
        trigger intervals, and the full run included back-to-back events.

@@ -566,7 +566,10 @@ Not checked at block level
        timing across both levels is the project's own check, and passes in
        every mode and corner (run ``release-1.0``: ``func`` setup
        +0.102 ns, hold +0.056 ns). No run compares the block's models in
-       ``lib/`` with flat timing.
+       ``lib/`` with flat timing. The flow's extraction, which the models,
+       the SPEF and the timing reports come from, reads the partition's
+       worst setup path 0.09 ns below sign-off's extraction of the same
+       layout, for a cause not found (run ``closure``).
    * - strip input budget
      - Hold repair at the top can add delay cells to a strip input beyond
        the 0.4 ns that the partition's budget allows for the top-level wire

@@ -48,13 +48,23 @@ Extraction (L3)
 
 The hand-off's timing of the partition alone read +0.122 ns of setup slack
 at the slow corner, where sign-off had +0.195 ns on the same layout and
-path. Timing the partition with sign-off's own parasitics gave +0.195 ns, so
-the difference was the extraction: the platform's RC script leaves per-micron
-wire estimates in the database (1.37 ohm a square on Metal1 against 0.135,
-2 ohm a via against 20), and extraction read them. Every extraction of the
-flow now takes the technology LEF's resistances first (commit 43125cd). The
-partition's views changed with it, so the top was synthesized and laid out
-again.
+path. Timing the same netlist with sign-off's own parasitics gave +0.195
+ns, so the difference lies in the extraction. The platform's RC script
+leaves per-micron wire estimates in the database (1.37 ohm a square on
+Metal1 against the LEF's 0.135, 2 ohm a via against 20), and every
+extraction of the flow now takes the technology LEF's resistances first, as
+sign-off's does (commit 43125cd). The partition's views changed with it, so
+the top was synthesized and laid out again.
+
+That change did not close the gap. On the final layout the partition's
+worst path reads +0.102 ns with the router's extraction and +0.195 ns with
+sign-off's, and the router's extraction with the rules file's first model
+selected, as sign-off selects it, gives +0.102 ns as well. Sign-off extracts
+with OpenROAD from the DEF, the flow with the router from its own database,
+and the remaining difference was not traced further. The router's figures
+are the lower ones for setup, and flat timing and the hand-off's timing
+reports rest on them. For hold at the fast corner the partition alone reads
++0.056 ns in the hand-off's timing and +0.049 ns in sign-off.
 
 Track receiver and port buffers (L5)
 ------------------------------------

@@ -140,6 +140,26 @@ estimated from placement. Area is the cells' and macros' area over the core.
      - 0
      - 0 (main rules)
      - 1,641,340 (top level's own)
+   * - release-1.0
+     - sector
+     - c31460f
+     - clean build, release bars, signed off
+     - +0.195
+     - 0.000
+     - +0.049
+     - 0
+     - 0 (main rules)
+     - 736,228
+   * - release-1.0
+     - soest_tex
+     - c31460f
+     - clean build, release bars, signed off
+     - +0.287
+     - 0.000
+     - +0.108
+     - 0
+     - 0 (main rules)
+     - 1,641,340 (top level's own)
 
 Records
 -------
