@@ -112,17 +112,38 @@ $(SECTOR)/5_route.odb $(SECTOR)/5_route.def &: $(SECTOR_STAMPS)/route
 	cat $(SECTOR)/reports/5_route.corners.txt
 	grep -h "GRT-9010\|^route:" $(SECTOR)/logs/5_route.log || true
 
-# sector final database, netlist and timing on extracted wires
-$(SECTOR_STAMPS)/final: $(SECTOR)/5_route.odb $(SECTOR_SDC) flow/common/finish.tcl flow/common/lef_resistance.tcl \
-  flow/sector/settings.tcl flow/common/libs.tcl flow/common/checks.tcl flow/common/reports.tcl $(SECTOR_LIBS_FAST) FORCE
+# sector final database and netlist
+$(SECTOR_STAMPS)/final: $(SECTOR)/5_route.odb $(SECTOR_SDC) flow/common/finish.tcl flow/sector/settings.tcl \
+  flow/common/libs.tcl flow/common/checks.tcl $(SECTOR_LIBS_FAST) FORCE
 	$(stamp)
 
 $(SECTOR)/6_final.odb $(SECTOR)/6_final.def $(SECTOR)/final.def $(SECTOR)/final.v &: $(SECTOR_STAMPS)/final
 	$(call layout,flow/common/finish.tcl,$(SECTOR)/logs/6_final.log)
 	cp $(SECTOR)/6_final.def $(SECTOR)/final.def
 	cp $(SECTOR)/6_final.v $(SECTOR)/final.v
-	cat $(SECTOR)/reports/6_final.corners.txt
 	grep -h "^final:" $(SECTOR)/logs/6_final.log
+
+# parasitics of the final layout at each corner, extracted from its DEF as sign-off extracts them
+EXTRACT_INPUTS := flow/common/extract.tcl flow/common/lef_resistance.tcl $(PLATFORM_DIR)/rcx_patterns.rules
+SPEF_CORNERS := slow typ fast
+extract = $(OPENROAD) -no_init -no_splash -threads 1 -exit flow/common/extract.tcl > $1 2>&1 || { tail -n 40 $1; exit 1; }
+
+$(SECTOR_STAMPS)/extract: $(SECTOR)/final.def $(EXTRACT_INPUTS) flow/sector/settings.tcl FORCE
+	$(stamp)
+
+$(SECTOR)/final.spef $(foreach corner,$(SPEF_CORNERS),$(SECTOR)/final_$(corner).spef) &: $(SECTOR_STAMPS)/extract
+	$(call extract,$(SECTOR)/logs/extract.log)
+	grep -h "^extract:" $(SECTOR)/logs/extract.log
+
+# sector timing on the extracted wires
+$(SECTOR_STAMPS)/final_timing: $(SECTOR)/6_final.odb $(SECTOR)/final_slow.spef $(SECTOR)/final_fast.spef $(SECTOR_SDC) \
+  flow/common/final_timing.tcl flow/sector/settings.tcl flow/common/libs.tcl flow/common/checks.tcl \
+  flow/common/reports.tcl $(SECTOR_LIBS_FAST) FORCE
+	$(stamp)
+
+$(SECTOR)/reports/6_final.corners.txt: $(SECTOR_STAMPS)/final_timing
+	$(call layout,flow/common/final_timing.tcl,$(SECTOR)/logs/6_final_timing.log)
+	cat $@
 
 # sector GDS: the routed DEF merged with the cells' and memories' layouts
 SECTOR_GDS_INPUTS := $(CELL_GDS) $(call macro_gds,$(SECTOR_MACROS))
@@ -259,7 +280,7 @@ pdn-sector: $(SECTOR)/2_pdn.odb
 place-sector: $(SECTOR)/3_place.odb
 cts-sector: $(SECTOR)/4_cts.odb
 route-sector: $(SECTOR)/5_route.odb
-final-sector: $(SECTOR)/final.def $(SECTOR)/final.gds $(SECTOR)/reports/final.png
+final-sector: $(SECTOR)/final.def $(SECTOR)/final.gds $(SECTOR)/reports/final.png $(SECTOR)/reports/6_final.corners.txt
 picture-sector: $(SECTOR)/reports/3_place.png
 document-pictures: doc/sector_layout.png doc/soest_tex_layout.png
 equiv-sector: $(SECTOR)/equiv/report.json

@@ -54,26 +54,18 @@ $(HANDOFF_STAMPS)/power: $(call handoff_sources,$(HANDOFF_POWER)) FORCE
 $(call handoff_targets,$(HANDOFF_POWER)) &: $(HANDOFF_STAMPS)/power
 	$(call handoff_copy,$(HANDOFF_POWER))
 
-# parasitics of each level, extracted once and scaled to each corner
-HANDOFF_DB_sector := $(SECTOR)/6_final.odb
-HANDOFF_DB_soest_tex := $(TOP)/6_final.odb
+# parasitics of each level, as its final extraction gives them at each corner
 handoff_spef = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/spef/$1_$(corner).spef)
+HANDOFF_SPEF := $(foreach level,sector:$(SECTOR) soest_tex:$(TOP),$(foreach corner,$(HANDOFF_CORNERS),\
+  spef/$(firstword $(subst :, ,$(level)))_$(corner).spef:$(lastword $(subst :, ,$(level)))/final_$(corner).spef))
 
-$(HANDOFF_STAMPS)/parasitics_sector: $(HANDOFF_DB_sector) scripts/handoff_parasitics.tcl \
-  flow/common/lef_resistance.tcl flow/soest_tex/settings.tcl $(PLATFORM_DIR)/rcx_patterns.rules FORCE
+$(HANDOFF_STAMPS)/parasitics: $(call handoff_sources,$(HANDOFF_SPEF)) FORCE
 	$(stamp)
 
-$(HANDOFF_STAMPS)/parasitics_soest_tex: $(HANDOFF_DB_soest_tex) scripts/handoff_parasitics.tcl \
-  flow/common/lef_resistance.tcl flow/soest_tex/settings.tcl $(PLATFORM_DIR)/rcx_patterns.rules FORCE
-	$(stamp)
+$(call handoff_targets,$(HANDOFF_SPEF)) &: $(HANDOFF_STAMPS)/parasitics
+	$(call handoff_copy,$(HANDOFF_SPEF))
 
-$(call handoff_spef,%) &: $(HANDOFF_STAMPS)/parasitics_%
-	mkdir -p $(HANDOFF)/spef $(HANDOFF_LOGS)
-	PARASITICS_DB=$(HANDOFF_DB_$*) PARASITICS_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-	  PARASITICS_EXTRACTED=$(HANDOFF_WORK)/$*.spef PARASITICS_SETTINGS=flow/soest_tex/settings.tcl \
-	  PARASITICS_CORNERS="$(HANDOFF_CORNERS)" PARASITICS_OUT=$(HANDOFF)/spef/$* \
-	  $(call layout,scripts/handoff_parasitics.tcl,$(HANDOFF_LOGS)/parasitics_$*.log)
-	grep -h "^parasitics:" $(HANDOFF_LOGS)/parasitics_$*.log
+HANDOFF_DB_soest_tex := $(TOP)/6_final.odb
 
 # the top's abstract, with the keep-out clear of obstructions and the supply pins open on their layer
 $(HANDOFF_STAMPS)/abstract: $(HANDOFF_DB_soest_tex) scripts/handoff_abstract.tcl signoff/soest_tex.limits.toml FORCE

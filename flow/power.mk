@@ -10,7 +10,8 @@ POWER_TOP_STAGE := $(if $(filter 1,$(POWER_TOP_ROUTED)),final,3_place)
 POWER_TOP_DB := $(if $(filter 1,$(POWER_TOP_ROUTED)),6_final,3_place)
 POWER_SOURCES := $(TOP)/$(POWER_TOP_STAGE).v:soest_tex.v $(TOP)/$(POWER_TOP_STAGE).def:soest_tex.def \
   $(TOP)/$(POWER_TOP_DB).odb:soest_tex.odb $(SECTOR)/final.v:sector.v $(SECTOR)/final.def:sector.def \
-  $(SECTOR)/6_final.odb:sector.odb $(SECTOR_VIEWS)/sector.lef:sector.lef $(SECTOR_VIEWS)/sector_typ.lib:sector_typ.lib
+  $(SECTOR)/6_final.odb:sector.odb $(SECTOR)/final_typ.spef:sector.spef $(SECTOR_VIEWS)/sector.lef:sector.lef \
+  $(SECTOR_VIEWS)/sector_typ.lib:sector_typ.lib $(if $(filter 1,$(POWER_TOP_ROUTED)),$(TOP)/final_typ.spef:soest_tex_extracted.spef)
 POWER_COPIES := $(addprefix $(POWER_INPUTS)/,$(foreach source,$(POWER_SOURCES),$(lastword $(subst :, ,$(source)))))
 
 # the design's own description: packages, bench files and the core clock
@@ -42,17 +43,18 @@ $(POWER_COPIES) $(POWER_INPUTS)/top_routed &: FORCE
 	@echo $(POWER_TOP_ROUTED) | cmp -s - $(POWER_INPUTS)/top_routed || echo $(POWER_TOP_ROUTED) > $(POWER_INPUTS)/top_routed
 	@echo "power inputs: top $(POWER_TOP_STAGE), sector final"
 
-# parasitics: the routed sector extracted, the top extracted once routed and estimated before
-$(POWER)/sector.spef: $(POWER_INPUTS)/sector.odb scripts/parasitics.tcl flow/common/lef_resistance.tcl
-	PARASITICS_DB=$< PARASITICS_MODE=extract PARASITICS_RULES=$(PLATFORM_DIR)/rcx_patterns.rules PARASITICS_SPEF=$@ \
-	  $(call layout,scripts/parasitics.tcl,$(POWER)/logs/sector_parasitics.log)
+# parasitics at typical: each routed level's final extraction, the top's wire estimate before it is routed
+$(POWER)/sector.spef: $(POWER_INPUTS)/sector.spef
+	cp $< $@
 
-$(POWER)/soest_tex.spef: $(POWER_INPUTS)/soest_tex.odb $(POWER_INPUTS)/top_routed scripts/parasitics.tcl \
-  flow/common/lef_resistance.tcl
-	PARASITICS_DB=$< PARASITICS_MODE=$(if $(filter 1,$(POWER_TOP_ROUTED)),extract,estimate) \
-	  PARASITICS_RULES=$(PLATFORM_DIR)/rcx_patterns.rules PARASITICS_SPEF=$@ \
-	  PARASITICS_LIBS="$(POWER_LIBS_TYP) $(POWER_INPUTS)/sector_typ.lib" \
+$(POWER)/soest_tex.spef: $(POWER_INPUTS)/soest_tex.odb $(POWER_INPUTS)/top_routed \
+  $(filter %/soest_tex_extracted.spef,$(POWER_COPIES)) scripts/parasitics.tcl
+ifeq ($(POWER_TOP_ROUTED),1)
+	cp $(POWER_INPUTS)/soest_tex_extracted.spef $@
+else
+	PARASITICS_DB=$< PARASITICS_SPEF=$@ PARASITICS_LIBS="$(POWER_LIBS_TYP) $(POWER_INPUTS)/sector_typ.lib" \
 	  $(call layout,scripts/parasitics.tcl,$(POWER)/logs/soest_tex_parasitics.log)
+endif
 
 # The bench's runs on the flat netlist, every signal dumped, then cut down to a steady window of four trigger
 # intervals that starts after the first event has left. The full run is the paced test, because the workload

@@ -16,8 +16,8 @@ $(SECTOR_VIEWS)/% $(SECTOR_STAMPS)/views: export VIEWS := $(SECTOR_VIEWS)
 $(SECTOR_VIEWS)/% $(SECTOR_STAMPS)/views: export VIEW_SDC := $(SECTOR_VIEWS)/sector.sdc
 $(SECTOR_VIEWS)/% $(SECTOR_STAMPS)/views: export VIEW_SOURCE := $(SECTOR_VIEW_SOURCE)
 
-$(SECTOR_STAMPS)/views: $(SECTOR)/$(SECTOR_VIEW_SOURCE).odb $(SECTOR_SDC) flow/common/abstract.tcl \
-  flow/common/lef_resistance.tcl flow/sector/settings.tcl \
+$(SECTOR_STAMPS)/views: $(SECTOR)/$(SECTOR_VIEW_SOURCE).odb $(foreach corner,$(SPEF_CORNERS),$(SECTOR)/final_$(corner).spef) \
+  $(SECTOR_SDC) flow/common/abstract.tcl flow/sector/settings.tcl \
   flow/common/libs.tcl flow/common/checks.tcl $(SECTOR_LIBS_TYP) $(SECTOR_LIBS_FAST) FORCE
 	$(stamp)
 
@@ -106,18 +106,34 @@ $(TOP)/5_route.odb $(TOP)/5_route.def &: $(TOP_STAMPS)/route
 	cat $(TOP)/reports/5_route.corners.txt $(TOP)/reports/5_route_shift.corners.txt $(TOP)/reports/5_route.sectors.txt
 	grep -h "GRT-9010\|^route:" $(TOP)/logs/5_route.log || true
 
-# top final database, netlist and timing on extracted wires
-$(TOP_STAMPS)/final: $(TOP)/5_route.odb $(TOP_SDC) $(TOP_LIBS_FAST) flow/soest_tex/finish.tcl \
-  flow/common/lef_resistance.tcl flow/soest_tex/settings.tcl \
-  flow/soest_tex/reports.tcl flow/common/libs.tcl flow/common/checks.tcl flow/common/reports.tcl FORCE
+# top final database and netlist
+$(TOP_STAMPS)/final: $(TOP)/5_route.odb $(TOP_SDC) $(TOP_LIBS_FAST) flow/soest_tex/finish.tcl flow/soest_tex/settings.tcl \
+  flow/soest_tex/rc.tcl flow/common/libs.tcl flow/common/checks.tcl FORCE
 	$(stamp)
 
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/final.def $(TOP)/final.v &: $(TOP_STAMPS)/final
 	$(call layout,flow/soest_tex/finish.tcl,$(TOP)/logs/6_final.log)
 	cp $(TOP)/6_final.def $(TOP)/final.def
 	cp $(TOP)/6_final.v $(TOP)/final.v
-	cat $(TOP)/reports/6_final.corners.txt $(TOP)/reports/6_final_shift.corners.txt $(TOP)/reports/6_final.sectors.txt
 	grep -h "^final:" $(TOP)/logs/6_final.log
+
+# top parasitics at each corner, extracted from its DEF as sign-off extracts them
+$(TOP_STAMPS)/extract: $(TOP)/final.def $(SECTOR_VIEWS)/sector.lef $(EXTRACT_INPUTS) flow/soest_tex/settings.tcl FORCE
+	$(stamp)
+
+$(TOP)/final.spef $(foreach corner,$(SPEF_CORNERS),$(TOP)/final_$(corner).spef) &: $(TOP_STAMPS)/extract
+	$(call extract,$(TOP)/logs/extract.log)
+	grep -h "^extract:" $(TOP)/logs/extract.log
+
+# top timing on the extracted wires, with the sector's views
+$(TOP_STAMPS)/final_timing: $(TOP)/6_final.odb $(TOP)/final_slow.spef $(TOP)/final_fast.spef $(TOP_SDC) $(TOP_LIBS_FAST) \
+  flow/soest_tex/final_timing.tcl flow/soest_tex/settings.tcl flow/soest_tex/reports.tcl flow/common/libs.tcl \
+  flow/common/checks.tcl flow/common/reports.tcl FORCE
+	$(stamp)
+
+$(TOP)/reports/6_final.corners.txt: $(TOP_STAMPS)/final_timing
+	$(call layout,flow/soest_tex/final_timing.tcl,$(TOP)/logs/6_final_timing.log)
+	cat $@ $(TOP)/reports/6_final_shift.corners.txt $(TOP)/reports/6_final.sectors.txt
 
 # top GDS: the routed DEF merged with the cells', memories' and sectors' layouts
 TOP_GDS_INPUTS := $(CELL_GDS) $(call macro_gds,$(TOP_MACROS)) $(SECTOR)/final.gds
@@ -207,7 +223,7 @@ place-top: $(TOP)/3_place.odb
 picture-top: $(TOP)/reports/3_place.png
 cts-top: $(TOP)/4_cts.odb
 route-top: $(TOP)/5_route.odb
-final-top: $(TOP)/final.def $(TOP)/final.gds $(TOP)/reports/final.png
+final-top: $(TOP)/final.def $(TOP)/final.gds $(TOP)/reports/final.png $(TOP)/reports/6_final.corners.txt
 readme-picture: doc/soest_tex_layout.png
 
 ci-top: place-top check-floorplan-top check-floorplan-top-selftest

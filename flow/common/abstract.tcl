@@ -1,4 +1,3 @@
-source flow/common/lef_resistance.tcl
 source flow/$::env(DESIGN)/settings.tcl
 source flow/common/checks.tcl
 set_thread_count $::env(THREADS)
@@ -12,9 +11,8 @@ read_db $::env(RESULTS)/$::env(VIEW_SOURCE).odb
 read_constraints $::env(VIEW_SDC)
 # the views serve every mode of the top, so the scan enable keeps its arcs
 unset_case_analysis [get_ports {scan_en scan_mode}]
-source $::env(PLATFORM_DIR)/setRC.tcl
 
-# extracted wires once the block is routed, estimated ones before
+# the final layout's extraction at this corner once the block is routed, estimated wires before
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -24,9 +22,9 @@ foreach net [[ord::get_db_block] getNets] {
 }
 if {$routed} {
   set_propagated_clock [all_clocks]
-  restore_lef_resistance
-  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  read_spef $::env(RESULTS)/final_$corner.spef
 } else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
 }
 

@@ -1,9 +1,7 @@
-source flow/common/lef_resistance.tcl
 source flow/$::env(DESIGN)/settings.tcl
 set corners $timing_corners
 source flow/common/libs.tcl
 source flow/common/checks.tcl
-source flow/common/reports.tcl
 set_thread_count $::env(THREADS)
 
 read_db $::env(RESULTS)/5_route.odb
@@ -27,20 +25,10 @@ set markers [regexp -all -line {^violation type:} [read $file]]
 close $file
 puts "final: $faults wiring faults, $antennas antenna violations, $markers router rule violations"
 
-# extraction drops the router's patches, so the layout is written first
+# final layout
 write_db $::env(RESULTS)/6_final.odb
 write_def $::env(RESULTS)/6_final.def
 write_verilog -remove_cells $fill_cells $::env(RESULTS)/6_final.v
-
-# timing on extracted wires
-restore_lef_resistance
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-report_stage 6_final
-report_corners 6_final
-check_constraints
-if {[report_clocks 6_final]} {
-  error "a memory is clocked after registers that take its read data"
-}
 
 if {$faults || $antennas || $markers} {
   error "the routed layout has faults"

@@ -55,6 +55,8 @@ set clock_max_skew 0.15
 # the worst path, so setup repair keeps that much in hand
 set setup_margin 0.2
 set hold_margin 0.1
+# sign-off's spread of wire capacitance about the extracted value at each corner
+set capacitance_spread {slow 1.12 typ 1 fast 0.88}
 
 # routing
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

@@ -78,7 +78,7 @@ set memory_clock_lead 0.05
 # estimates read long nets faster than extraction does, so setup repair keeps 0.2 ns in hand
 set setup_margin 0.2
 # sign-off's spread of wire capacitance about the extracted value at the slow and fast corners
-set capacitance_spread {slow 1.12 fast 0.88}
+set capacitance_spread {slow 1.12 typ 1 fast 0.88}
 set hold_margin 0.1
 
 # routing
