@@ -287,6 +287,7 @@ equiv-sector: $(SECTOR)/equiv/report.json
 
 ci-flow: synth-sector place-sector equiv-sector check-floorplan check-floorplan-selftest
 CI_CHECKS := ci-flow check-gating-sector check-gating-selftest scan-flush-sector scan-flush-selftest xprop-sector \
+  bist-phases bist-phases-selftest \
   xprop-selftest ci-early-sector ci-early-top ci-function-sector ci-function-top
 ci: $(CI_CHECKS)
 	@echo "$(words $(CI_CHECKS)) passed, 0 failed"

@@ -111,4 +111,35 @@ xprop-selftest: $(TEST_NETLIST_SECTOR) $(SECTOR_RTL_ALL) $(TOP_RTL_ALL) tests/xp
 	$(call bench_fails,$(XPROP_SELFTEST),sector_netlist,sector_xprop_tb,$(SECTOR_MODELS) $(XPROP_SELFTEST)/sector.v \
 	  tests/xprop/sector_xprop_tb.sv,,^xprop: pt_valid is x)
 
-.PHONY: scan-flush-sector scan-flush-top scan-flush-selftest xprop-sector xprop-top xprop-selftest
+# the bench's bist test at eight starting phases of trk_clk over one of its periods
+BIST_PHASES := 0 1000 2000 3000 4000 5000 6000 7000
+TOP_BENCH := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/soest_tex.json'))['bench']['files']))")
+TOP_BENCH_TOP := $(shell python3 -c "import json; print(json.load(open('designs/soest_tex.json'))['bench']['top'])")
+BIST_PHASE_TESTS := $(TESTS)/bist_phase
+
+bist-phase-%: $(TOP_RTL_ALL) $(SECTOR_RTL_ALL) $(TOP_BENCH) FORCE
+	mkdir -p $(BIST_PHASE_TESTS)
+	printf '%s\n' $(TOP_MODELS) $(TOP_RTL_SIM) $(TOP_BENCH) > $(BIST_PHASE_TESTS)/$*.f
+	$(call simulate,$(BIST_PHASE_TESTS)/$*.f,$(TOP_BENCH_TOP),$(BIST_PHASE_TESTS)/$*.log,+test=bist +trk_phase_ps=$*) \
+	  || { tail -n 30 $(BIST_PHASE_TESTS)/$*.log; exit 1; }
+	grep -q "^BENCH PASS" $(BIST_PHASE_TESTS)/$*.log || { tail -n 30 $(BIST_PHASE_TESTS)/$*.log; exit 1; }
+	grep -h "^third memory BIST: \(trk_clk phase\|tracks taken\)" $(BIST_PHASE_TESTS)/$*.log | tr '\n' ' ' | sed 's/third memory BIST: //g; s/$$/\n/'
+
+bist-phases: $(addprefix bist-phase-,$(BIST_PHASES))
+
+# the track receiver without its store clearing the write stage: the test must refuse it at two phases
+BIST_SELFTEST := $(TESTS)/bist_phase/selftest
+
+bist-phases-selftest: $(TOP_RTL_ALL) $(SECTOR_RTL_ALL) $(TOP_BENCH)
+	mkdir -p $(BIST_SELFTEST)
+	perl -0pe 's/if \(store_clear\) begin\s*stage_valid <= 1.b0;\s*end else if \(accept\)/if (accept)/' \
+	  rtl/top/track_rx.sv > $(BIST_SELFTEST)/track_rx.sv
+	! cmp -s rtl/top/track_rx.sv $(BIST_SELFTEST)/track_rx.sv
+	$(call bench_fails,$(BIST_SELFTEST),phase_1313,$(TOP_BENCH_TOP),$(TOP_MODELS) \
+	  $(patsubst rtl/top/track_rx.sv,$(BIST_SELFTEST)/track_rx.sv,$(TOP_RTL_SIM)) $(TOP_BENCH),\
+	  +test=bist +trk_phase_ps=1313,BENCH FAIL 4 tracks stored after the third memory BIST)
+	$(call bench_fails,$(BIST_SELFTEST),phase_5000,$(TOP_BENCH_TOP),$(TOP_MODELS) \
+	  $(patsubst rtl/top/track_rx.sv,$(BIST_SELFTEST)/track_rx.sv,$(TOP_RTL_SIM)) $(TOP_BENCH),\
+	  +test=bist +trk_phase_ps=5000,BENCH FAIL 4 tracks stored after the third memory BIST)
+
+.PHONY: bist-phases bist-phases-selftest scan-flush-sector scan-flush-top scan-flush-selftest xprop-sector xprop-top xprop-selftest
