@@ -79,15 +79,19 @@ $(HANDOFF)/lef/soest_tex.lef: $(HANDOFF_STAMPS)/abstract
 	grep -h "^abstract:" $(HANDOFF_LOGS)/abstract.log
 
 # the top's timing models, each corner in a session of its own, on its extracted wires and with the sector's
-# views of that corner; the driving cells are left out, because the model would count them into every arc
+# views of that corner; the driving cells are left out, because the model would count them into every arc. The
+# resets, whose only check is a delay bound, keep no arc (scripts/handoff_models.py unclock).
 HANDOFF_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/soest_tex_$(corner).lib)
 handoff_model = SIGNOFF_MODE=func MODEL_DESIGN=soest_tex MODEL_CORNER=$1 \
   MODEL_LIBS="$(call handoff_level_libs,soest_tex,$1)" MODEL_DB=$(HANDOFF_DB_soest_tex) \
   MODEL_SPEF=$(HANDOFF)/spef/soest_tex_$1.spef MODEL_SDC=$(HANDOFF_WORK)/soest_tex_model.sdc \
-  MODEL_LIB=$(HANDOFF)/lib/soest_tex_$1.lib $(call layout,scripts/handoff_model.tcl,$(HANDOFF_LOGS)/model_$1.log)
+  MODEL_LIB=$(HANDOFF_WORK)/soest_tex_$1_written.lib \
+  $(call layout,scripts/handoff_model.tcl,$(HANDOFF_LOGS)/model_$1.log); \
+  python3 scripts/handoff_models.py unclock $(HANDOFF_WORK)/soest_tex_$1_written.lib \
+  --sdc $(HANDOFF)/sdc/soest_tex_func.sdc --out $(HANDOFF)/lib/soest_tex_$1.lib
 
 $(HANDOFF_STAMPS)/models: $(HANDOFF_DB_soest_tex) $(call handoff_spef,soest_tex) $(call handoff_all_libs,soest_tex) \
-  $(TOP_SDC) scripts/handoff_model.tcl FORCE
+  $(TOP_SDC) $(HANDOFF)/sdc/soest_tex_func.sdc scripts/handoff_model.tcl scripts/handoff_models.py FORCE
 	$(stamp)
 
 $(HANDOFF_MODELS) &: $(HANDOFF_STAMPS)/models
@@ -98,7 +102,8 @@ $(HANDOFF_MODELS) &: $(HANDOFF_STAMPS)/models
 	$(call handoff_model,fast)
 
 # timing of the sector alone, the top alone and both levels flat, in each mode at all three corners; each
-# level's constraints are written as one file a mode, which must then give the same slacks on its own
+# level's constraints are written as one file a mode, which must then read back without a warning, leave no
+# endpoint unconstrained but those listed with their reasons, and give the same slacks on its own
 HANDOFF_TIMING := $(HANDOFF_WORK)/timing
 HANDOFF_WRITTEN_TIMING := $(HANDOFF_WORK)/written
 HANDOFF_NETLISTS_sector := $(SECTOR)/final.v
@@ -125,8 +130,8 @@ $(call handoff_stamps,sector): $(HANDOFF_STAMPS)/timing_sector_%: $(HANDOFF_NETL
   $(call handoff_spef,sector) $(call handoff_all_libs,sector) $(SECTOR_SDC) scripts/handoff_timing.tcl FORCE
 	$(stamp)
 
-$(HANDOFF_TIMING)/sector_%.tsv $(HANDOFF_WRITTEN_TIMING)/sector_%.tsv $(HANDOFF)/sdc/sector_%.sdc \
-  $(call handoff_reports,sector,%) &: $(HANDOFF_STAMPS)/timing_sector_%
+$(HANDOFF_TIMING)/sector_%.tsv $(HANDOFF_WRITTEN_TIMING)/sector_%.tsv $(HANDOFF_WRITTEN_TIMING)/sector_%.unconstrained \
+  $(HANDOFF)/sdc/sector_%.sdc $(call handoff_reports,sector,%) &: $(HANDOFF_STAMPS)/timing_sector_%
 	mkdir -p $(HANDOFF_TIMING) $(HANDOFF_WRITTEN_TIMING) $(HANDOFF)/timing $(HANDOFF)/sdc
 	$(call handoff_timing,sector,$*,flow,$(SECTOR_SDC),$(HANDOFF_TIMING)/sector_$*.tsv,$\
 	  $(call handoff_outputs,sector,$*))
@@ -136,7 +141,8 @@ $(call handoff_stamps,soest_tex): $(HANDOFF_STAMPS)/timing_soest_tex_%: $(HANDOF
   $(call handoff_spef,soest_tex) $(call handoff_all_libs,soest_tex) $(TOP_SDC) scripts/handoff_timing.tcl FORCE
 	$(stamp)
 
-$(HANDOFF_TIMING)/soest_tex_%.tsv $(HANDOFF_WRITTEN_TIMING)/soest_tex_%.tsv $(HANDOFF)/sdc/soest_tex_%.sdc \
+$(HANDOFF_TIMING)/soest_tex_%.tsv $(HANDOFF_WRITTEN_TIMING)/soest_tex_%.tsv \
+  $(HANDOFF_WRITTEN_TIMING)/soest_tex_%.unconstrained $(HANDOFF)/sdc/soest_tex_%.sdc \
   $(call handoff_reports,soest_tex,%) &: $(HANDOFF_STAMPS)/timing_soest_tex_%
 	mkdir -p $(HANDOFF_TIMING) $(HANDOFF_WRITTEN_TIMING) $(HANDOFF)/timing $(HANDOFF)/sdc
 	$(call handoff_timing,soest_tex,$*,flow,$(TOP_SDC),$(HANDOFF_TIMING)/soest_tex_$*.tsv,$\
@@ -158,12 +164,78 @@ HANDOFF_RESULTS := $(foreach level,$(HANDOFF_LEVELS_TIMED),$(foreach mode,$(HAND
 HANDOFF_WRITTEN := $(foreach level,sector soest_tex,$(foreach mode,$(HANDOFF_MODES),\
   $(HANDOFF_WRITTEN_TIMING)/$(level)_$(mode).tsv))
 
-$(HANDOFF_STAMPS)/summary: $(HANDOFF_RESULTS) $(HANDOFF_WRITTEN) scripts/handoff_summary.py FORCE
+HANDOFF_UNCONSTRAINED := flow/handoff_unconstrained.txt
+
+$(HANDOFF_STAMPS)/summary: $(HANDOFF_RESULTS) $(HANDOFF_WRITTEN) $(HANDOFF_WRITTEN:.tsv=.unconstrained) \
+  $(HANDOFF_UNCONSTRAINED) scripts/handoff_summary.py FORCE
 	$(stamp)
 
 $(HANDOFF)/timing/summary.csv: $(HANDOFF_STAMPS)/summary
 	python3 scripts/handoff_summary.py --out $@ --levels $(HANDOFF_LEVELS_TIMED) --modes $(HANDOFF_MODES) \
-	  --corners $(HANDOFF_CORNERS) --results $(HANDOFF_RESULTS) --written $(HANDOFF_WRITTEN)
+	  --corners $(HANDOFF_CORNERS) --results $(HANDOFF_RESULTS) --written $(HANDOFF_WRITTEN) \
+	  --reports $(HANDOFF)/timing --unconstrained $(HANDOFF_UNCONSTRAINED)
+
+# each level's models against the block that they stand for, port by port on the same extraction: the sector
+# under the constraints that its views were made with, the top under its written func file, which the model's
+# wrapper reads without the lines that name objects inside the block
+HANDOFF_MODEL_CHECKS := $(HANDOFF_WORK)/models
+HANDOFF_MODEL_SDC_sector := $(HANDOFF_WORK)/sector_model.sdc
+HANDOFF_MODEL_SDC_soest_tex := $(HANDOFF)/sdc/soest_tex_func.sdc
+HANDOFF_MODEL_CHECKED := $(HANDOFF_WORK)/models_sector.ok $(HANDOFF_WORK)/models_soest_tex.ok
+
+# $(call handoff_ports,level,corner,block or model,model,table,parasitics)
+handoff_ports = MODELS_SIDE=$3 MODELS_CORNER=$2 MODELS_WORK=$(basename $5) \
+  MODELS_LIBS="$(if $(filter model,$3),$4,$(call handoff_level_libs,$1,$2))" MODELS_CELL=$(HANDOFF_TOP_$1) \
+  MODELS_NETLISTS="$(HANDOFF_NETLISTS_$1)" MODELS_TOP=$(HANDOFF_TOP_$1) MODELS_SPEF=$6 MODELS_SDC=$(HANDOFF_MODEL_SDC_$1) \
+  MODELS_OUT=$5 $(call layout,scripts/handoff_models.tcl,$(basename $5).log)
+
+# $(call handoff_compare,level,corner,block table,model table,result[,constraints that bound inputs])
+handoff_compare = python3 scripts/handoff_models.py compare --level $1 --corner $2 --block $3 --model $4 \
+  $(if $6,--sdc $6) > $5 || \
+  { cat $5; exit 1; }; tail -n 1 $5
+
+handoff_model_check = \
+  $(call handoff_ports,$1,$2,block,,$(HANDOFF_MODEL_CHECKS)/$1_$2_block.tsv,$(HANDOFF)/spef/$1_$2.spef); \
+  $(call handoff_ports,$1,$2,model,$(HANDOFF)/lib/$1_$2.lib,$(HANDOFF_MODEL_CHECKS)/$1_$2_model.tsv); \
+  $(call handoff_compare,$1,$2,$(HANDOFF_MODEL_CHECKS)/$1_$2_block.tsv,$(HANDOFF_MODEL_CHECKS)/$1_$2_model.tsv,$\
+  $(HANDOFF_MODEL_CHECKS)/$1_$2.txt,$(HANDOFF)/sdc/$1_func.sdc)
+
+$(HANDOFF_MODEL_SDC_sector): $(SECTOR_SDC)
+	mkdir -p $(@D)
+	grep -v '^\s*set_driving_cell' $< > $@
+
+$(HANDOFF_STAMPS)/model_check_sector: $(HANDOFF_NETLISTS_sector) $(call handoff_spef,sector) \
+  $(call handoff_all_libs,sector) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/sector_$(corner).lib) \
+  $(HANDOFF_MODEL_SDC_sector) $(HANDOFF)/sdc/sector_func.sdc scripts/handoff_models.tcl scripts/handoff_models.py FORCE
+	$(stamp)
+
+$(HANDOFF_STAMPS)/model_check_soest_tex: $(HANDOFF_NETLISTS_soest_tex) $(call handoff_spef,soest_tex) \
+  $(call handoff_all_libs,soest_tex) $(HANDOFF_MODELS) $(HANDOFF_MODEL_SDC_soest_tex) scripts/handoff_models.tcl \
+  scripts/handoff_models.py FORCE
+	$(stamp)
+
+# every corner is checked before a miss fails the target
+$(HANDOFF_MODEL_CHECKED): $(HANDOFF_WORK)/models_%.ok: $(HANDOFF_STAMPS)/model_check_%
+	rm -f $@ $(HANDOFF_MODEL_CHECKS)/$*.missed && mkdir -p $(HANDOFF_MODEL_CHECKS)
+	( $(call handoff_model_check,$*,slow) ) || echo slow >> $(HANDOFF_MODEL_CHECKS)/$*.missed
+	( $(call handoff_model_check,$*,typ) ) || echo typ >> $(HANDOFF_MODEL_CHECKS)/$*.missed
+	( $(call handoff_model_check,$*,fast) ) || echo fast >> $(HANDOFF_MODEL_CHECKS)/$*.missed
+	test ! -e $(HANDOFF_MODEL_CHECKS)/$*.missed || \
+	  { echo "FAIL $* models at $$(paste -sd ' ' $(HANDOFF_MODEL_CHECKS)/$*.missed)"; exit 1; }
+	touch $@
+
+# each level's timing reports against sign-off's slack items of its last whole run, mode by mode and corner by
+# corner: within 10 ps, on sign-off's worst endpoints
+HANDOFF_AGREEMENT := $(HANDOFF_WORK)/checks/agreement.ok
+handoff_agreement = python3 scripts/signoff_agreement.py --level $1 --signoff build/signoff/$1/report.json \
+  --reports $2 > $3 || { cat $3; exit 1; }; tail -n 1 $3
+
+$(HANDOFF_AGREEMENT): $(foreach level,sector soest_tex,$(foreach mode,$(HANDOFF_MODES),\
+  $(call handoff_reports,$(level),$(mode)))) scripts/signoff_agreement.py FORCE
+	rm -f $@ && mkdir -p $(@D)
+	$(call handoff_agreement,sector,$(HANDOFF)/timing,$(@D)/agreement_sector.txt)
+	$(call handoff_agreement,soest_tex,$(HANDOFF)/timing,$(@D)/agreement_soest_tex.txt)
+	touch $@
 
 # scan chains of both final netlists, the sectors' traced through the sector netlist
 HANDOFF_SCAN_LIBERTY := $(addprefix --liberty ,$(call handoff_libs,slow,$(HANDOFF_MACROS_flat)))
@@ -222,7 +294,7 @@ $(HANDOFF)/MANIFEST.tsv: $(HANDOFF_STAMPS)/manifest
 handoff_unchanged = for stamp in $1/*; do sed '$$d' $$stamp | sha256sum --check --quiet --strict || \
   { echo "FAIL $$stamp: an input changed while the views were made"; exit 1; }; done
 
-handoff: $(HANDOFF)/MANIFEST.tsv $(HANDOFF_WORK)/checks.ok
+handoff: $(HANDOFF)/MANIFEST.tsv $(HANDOFF_WORK)/checks.ok $(HANDOFF_MODEL_CHECKED) $(HANDOFF_AGREEMENT)
 	python3 scripts/handoff_check.py manifest $< --root $(HANDOFF) $(HANDOFF_VIEWS)
 	$(call handoff_unchanged,$(HANDOFF_STAMPS))
 	@echo "inputs unchanged since each step"
@@ -231,7 +303,7 @@ handoff: $(HANDOFF)/MANIFEST.tsv $(HANDOFF_WORK)/checks.ok
 # a view missing and another emptied in a linked copy of the views, and an input changed after its step
 HANDOFF_SELFTEST := $(HANDOFF_WORK)/selftest
 
-handoff-selftest: $(HANDOFF)/MANIFEST.tsv $(HANDOFF_WORK)/checks.ok
+handoff-selftest: $(HANDOFF)/MANIFEST.tsv $(HANDOFF_WORK)/checks.ok $(HANDOFF_MODEL_CHECKED) $(HANDOFF_AGREEMENT)
 	rm -rf $(HANDOFF_SELFTEST) && mkdir -p $(HANDOFF_SELFTEST)
 	! python3 scripts/handoff_check.py liberty --slow $(HANDOFF)/lib/soest_tex_slow.lib \
 	  --typ $(HANDOFF)/lib/soest_tex_typ.lib --fast $(HANDOFF)/lib/soest_tex_slow.lib > $(HANDOFF_SELFTEST)/liberty.txt
@@ -257,8 +329,88 @@ handoff-selftest: $(HANDOFF)/MANIFEST.tsv $(HANDOFF_WORK)/checks.ok
 	sed -i '1{s/^0/1/;t;s/^./0/}' $(HANDOFF_SELFTEST)/stamps/copies
 	! ( $(call handoff_unchanged,$(HANDOFF_SELFTEST)/stamps) ) > $(HANDOFF_SELFTEST)/unchanged.txt 2>&1
 	grep "^FAIL .*/copies: an input changed while the views were made" $(HANDOFF_SELFTEST)/unchanged.txt
+	$(call handoff_ports,soest_tex,slow,model,$(HANDOFF_WORK)/soest_tex_slow_written.lib,$\
+	  $(HANDOFF_SELFTEST)/clocked_reset.tsv)
+	! ( $(call handoff_compare,soest_tex,slow,$(HANDOFF_MODEL_CHECKS)/soest_tex_slow_block.tsv,$\
+	  $(HANDOFF_SELFTEST)/clocked_reset.tsv,$(HANDOFF_SELFTEST)/clocked_reset.txt,$(HANDOFF)/sdc/soest_tex_func.sdc) ) \
+	  > /dev/null
+	grep "^FAIL soest_tex slow rst_n setup: the model has a clocked arc at rst_n" $(HANDOFF_SELFTEST)/clocked_reset.txt
+	cp -r $(HANDOFF)/timing $(HANDOFF_SELFTEST)/timing
+	sed -i 's/^worst setup slack \([-0-9.]*\)/worst setup slack 9.999/' $(HANDOFF_SELFTEST)/timing/soest_tex_func_slow.rpt
+	sed -i '/^five worst hold paths/,$$s/^Endpoint: .*/Endpoint: elsewhere/' $(HANDOFF_SELFTEST)/timing/sector_bist_fast.rpt
+	! ( $(call handoff_agreement,soest_tex,$(HANDOFF_SELFTEST)/timing,$(HANDOFF_SELFTEST)/agreement_soest_tex.txt) ) \
+	  > /dev/null
+	grep "^func   slow   setup .* 9.999 .*FAIL slack" $(HANDOFF_SELFTEST)/agreement_soest_tex.txt
+	! ( $(call handoff_agreement,sector,$(HANDOFF_SELFTEST)/timing,$(HANDOFF_SELFTEST)/agreement_sector.txt) ) > /dev/null
+	grep "^bist   fast   hold .*FAIL endpoint not among" $(HANDOFF_SELFTEST)/agreement_sector.txt
+
+# wrong inputs that the timing checks must refuse, made from the sector's own views so that no hand-off is
+# needed: its slow model with a setup arc taken out or a clock-to-output arc 1.2 times slower, a model table that
+# is missing, and its written func constraints with a port misnamed, with an output's budget taken out (which
+# the list must then name with a reason) and with a larger setup uncertainty
+HANDOFF_TIMING_SELFTEST := $(HANDOFF_WORK)/timing_selftest
+HANDOFF_SELFTEST_SPEF := TIMING_SPEF_SLOW=". $(SECTOR)/final_slow.spef" TIMING_SPEF_TYP=". $(SECTOR)/final_typ.spef" \
+  TIMING_SPEF_FAST=". $(SECTOR)/final_fast.spef"
+
+# $(call handoff_readback,name of the altered constraints)
+handoff_readback = $(call handoff_timing,sector,func,written,$(HANDOFF_TIMING_SELFTEST)/$1.sdc,$\
+  $(HANDOFF_TIMING_SELFTEST)/$1.tsv,$(HANDOFF_SELFTEST_SPEF))
+# $(call handoff_readback_summary,name of the altered constraints,list)
+handoff_readback_summary = python3 scripts/handoff_summary.py --out $(HANDOFF_TIMING_SELFTEST)/$1.csv --levels sector \
+  --modes func --corners $(HANDOFF_CORNERS) --results $(HANDOFF_TIMING_SELFTEST)/flow.tsv \
+  --written $(HANDOFF_TIMING_SELFTEST)/$1.tsv --reports $(HANDOFF_TIMING_SELFTEST)/reports --unconstrained $2 \
+  > $(HANDOFF_TIMING_SELFTEST)/$1.txt
+
+handoff-timing-selftest: $(HANDOFF_NETLISTS_sector) $(foreach corner,$(HANDOFF_CORNERS),$(SECTOR)/final_$(corner).spef) \
+  $(SECTOR_VIEWS)/sector_slow.lib $(HANDOFF_MODEL_SDC_sector) $(HANDOFF_UNCONSTRAINED) scripts/handoff_models.tcl \
+  scripts/handoff_models.py scripts/handoff_timing.tcl scripts/handoff_summary.py
+	rm -rf $(HANDOFF_TIMING_SELFTEST) && mkdir -p $(HANDOFF_TIMING_SELFTEST)/reports
+	$(call handoff_ports,sector,slow,block,,$(HANDOFF_TIMING_SELFTEST)/block.tsv,$(SECTOR)/final_slow.spef)
+	$(call handoff_ports,sector,slow,model,$(SECTOR_VIEWS)/sector_slow.lib,$(HANDOFF_TIMING_SELFTEST)/model.tsv)
+	$(call handoff_compare,sector,slow,$(HANDOFF_TIMING_SELFTEST)/block.tsv,$(HANDOFF_TIMING_SELFTEST)/model.tsv,$\
+	  $(HANDOFF_TIMING_SELFTEST)/model.txt)
+	python3 scripts/handoff_models.py alter $(SECTOR_VIEWS)/sector_slow.lib --out $(HANDOFF_TIMING_SELFTEST)/removed.lib \
+	  --timing-type setup_rising --remove
+	$(call handoff_ports,sector,slow,model,$(HANDOFF_TIMING_SELFTEST)/removed.lib,$(HANDOFF_TIMING_SELFTEST)/removed.tsv)
+	! ( $(call handoff_compare,sector,slow,$(HANDOFF_TIMING_SELFTEST)/block.tsv,$(HANDOFF_TIMING_SELFTEST)/removed.tsv,$\
+	  $(HANDOFF_TIMING_SELFTEST)/removed.txt) ) > /dev/null
+	grep "^FAIL sector slow .* setup: model none, block -\?[0-9.]* ns" $(HANDOFF_TIMING_SELFTEST)/removed.txt
+	python3 scripts/handoff_models.py alter $(SECTOR_VIEWS)/sector_slow.lib --out $(HANDOFF_TIMING_SELFTEST)/scaled.lib \
+	  --timing-type rising_edge --scale 1.2
+	$(call handoff_ports,sector,slow,model,$(HANDOFF_TIMING_SELFTEST)/scaled.lib,$(HANDOFF_TIMING_SELFTEST)/scaled.tsv)
+	! ( $(call handoff_compare,sector,slow,$(HANDOFF_TIMING_SELFTEST)/block.tsv,$(HANDOFF_TIMING_SELFTEST)/scaled.tsv,$\
+	  $(HANDOFF_TIMING_SELFTEST)/scaled.txt) ) > /dev/null
+	grep "^FAIL sector slow .* late arrival: model [0-9.]* ns, block [0-9.]* ns" $(HANDOFF_TIMING_SELFTEST)/scaled.txt
+	! ( $(call handoff_compare,sector,slow,$(HANDOFF_TIMING_SELFTEST)/block.tsv,$(HANDOFF_TIMING_SELFTEST)/none.tsv,$\
+	  $(HANDOFF_TIMING_SELFTEST)/none.txt) ) > /dev/null
+	grep "^FAIL no port timing in .*/none.tsv" $(HANDOFF_TIMING_SELFTEST)/none.txt
+	$(call handoff_timing,sector,func,flow,$(SECTOR_SDC),$(HANDOFF_TIMING_SELFTEST)/flow.tsv,$\
+	  TIMING_WRITE_SDC=$(HANDOFF_TIMING_SELFTEST)/written.sdc TIMING_REPORTS=$(HANDOFF_TIMING_SELFTEST)/reports $\
+	  $(HANDOFF_SELFTEST_SPEF))
+	$(call handoff_readback,written)
+	$(call handoff_readback_summary,written,$(HANDOFF_UNCONSTRAINED))
+	tail -n 1 $(HANDOFF_TIMING_SELFTEST)/written.txt
+	sed '0,/{bist_done}/s//{bist_done_spare}/' $(HANDOFF_TIMING_SELFTEST)/written.sdc > $(HANDOFF_TIMING_SELFTEST)/misnamed.sdc
+	! ( $(call handoff_readback,misnamed) ) > /dev/null
+	grep "^FAIL .*/misnamed.sdc: .*not found" $(HANDOFF_TIMING_SELFTEST)/misnamed.log
+	grep -v "^set_output_delay .*{bist_done}" $(HANDOFF_TIMING_SELFTEST)/written.sdc > $(HANDOFF_TIMING_SELFTEST)/open.sdc
+	$(call handoff_readback,open)
+	! $(call handoff_readback_summary,open,$(HANDOFF_UNCONSTRAINED))
+	grep "^FAIL sector func: unconstrained endpoint bist_done is not in" $(HANDOFF_TIMING_SELFTEST)/open.txt
+	echo "sector func bist_done" > $(HANDOFF_TIMING_SELFTEST)/unreasoned.txt
+	! $(call handoff_readback_summary,open,$(HANDOFF_TIMING_SELFTEST)/unreasoned.txt)
+	grep "^FAIL .*/unreasoned.txt:1: an entry needs level, mode, endpoint and reason" $(HANDOFF_TIMING_SELFTEST)/open.txt
+	echo "sector func bist_done its output budget is taken out by the self-test" > $(HANDOFF_TIMING_SELFTEST)/listed.txt
+	$(call handoff_readback_summary,open,$(HANDOFF_TIMING_SELFTEST)/listed.txt)
+	sed 's/^set_clock_uncertainty -setup 0.220000 /set_clock_uncertainty -setup 0.320000 /' \
+	  $(HANDOFF_TIMING_SELFTEST)/written.sdc > $(HANDOFF_TIMING_SELFTEST)/wider.sdc
+	! cmp -s $(HANDOFF_TIMING_SELFTEST)/written.sdc $(HANDOFF_TIMING_SELFTEST)/wider.sdc
+	$(call handoff_readback,wider)
+	! $(call handoff_readback_summary,wider,$(HANDOFF_UNCONSTRAINED))
+	grep "^FAIL sector func slow: the written constraints give" $(HANDOFF_TIMING_SELFTEST)/wider.txt
+	@echo "timing checks refuse every wrong input"
 
 clean-handoff:
 	rm -rf $(HANDOFF)
 
-.PHONY: handoff handoff-selftest clean-handoff
+.PHONY: handoff handoff-selftest handoff-timing-selftest clean-handoff

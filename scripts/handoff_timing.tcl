@@ -31,7 +31,42 @@ if {$::env(TIMING_SOURCE) eq "flow"} {
   read_sdc $::env(TIMING_SDC)
   set_propagated_clock [all_clocks]
 } else {
-  read_sdc $::env(TIMING_SDC)
+  # a written file must read back whole, since a constraint whose object is not found is dropped with a warning
+  utl::teeStringBegin
+  set failed [catch {read_sdc $::env(TIMING_SDC)} message]
+  set messages [utl::teeStringEnd]
+  set faults [lsearch -all -inline -regexp [split $messages \n] {(?i)^\[(warning|error) |not found}]
+  if {$failed} {
+    lappend faults $message
+  }
+  if {[llength $faults]} {
+    puts "FAIL $::env(TIMING_SDC): [lindex $faults 0] (first of [llength $faults] warnings and errors)"
+    error "constraints $::env(TIMING_SDC) do not read back"
+  }
+
+  # endpoints left without a check, each of which must be listed with its reason
+  utl::teeStringBegin
+  check_setup -unconstrained_endpoints -verbose
+  set lines [split [string trim [utl::teeStringEnd]] \n]
+  set endpoints {}
+  if {[llength $lines]} {
+    if {![regexp {^Warning: There (?:is|are) ([0-9]+) unconstrained endpoints?\.$} [lindex $lines 0] -> count]} {
+      error "unreadable line [lindex $lines 0]"
+    }
+    foreach line [lrange $lines 1 end] {
+      if {![regexp {^\s+(\S+)$} $line -> endpoint]} {
+        error "unreadable line $line"
+      }
+      lappend endpoints $endpoint
+    }
+    if {[llength $endpoints] != $count} {
+      error "$count unconstrained endpoints announced, [llength $endpoints] listed"
+    }
+  }
+  set file [open [file rootname $::env(TIMING_OUT)].unconstrained w]
+  puts -nonewline $file [join [lmap endpoint $endpoints {string cat $endpoint \n}] ""]
+  close $file
+  puts "timing: [llength $endpoints] unconstrained endpoints"
 }
 
 # report_path_end takes its format and digits from the last report_checks
