@@ -216,6 +216,7 @@ include tests/tests.mk
 # own checks: power figures of the idle, quarter and full runs, supply drop, flat timing
 include flow/power.mk
 include flow/handoff.mk
+include flow/clock.mk
 
 # share of flops behind clock gates, and a netlist without gates that it must refuse
 check-gating-sector: $(SECTOR)/synth.v
@@ -254,7 +255,7 @@ ci-early-top: $(TOP)/synth.v
 # then the own checks on the final netlists. Every step runs, and the target fails at the end if any of them failed.
 FINAL_NETLISTS := TEST_NETLIST_SECTOR=$(SECTOR)/final.v TEST_NETLIST_TOP=$(TOP)/final.v
 OWN_CHECKS := check-floorplan check-floorplan-top check-keepout check-gating-sector scan-flush-sector scan-flush-top \
-  xprop-sector xprop-top power-figures ir-maps flat-timing
+  xprop-sector xprop-top power-figures ir-maps flat-timing clock-tree
 
 # RELEASE=1 judges by the release bars, under which nothing may stay open, against the figures that an earlier
 # run recorded in runs/signoff.csv; without it the run records its figures there

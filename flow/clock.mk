@@ -1,0 +1,88 @@
+CLOCK := build/clock
+CLOCK_CORNERS := slow typ fast
+$(CLOCK)/% clock-tree clock-tree-selftest: THREADS := 4
+
+# sign-off's output folders that hold each level's power check
+CLOCK_POWER_SECTOR ?= build/signoff/sector
+CLOCK_POWER_TOP ?= build/signoff/soest_tex
+
+CLOCK_RESULTS_sector = $(SECTOR)
+CLOCK_NAMES_sector := clk
+CLOCK_SDC_sector = $(SECTOR_SDC)
+CLOCK_LEFS_sector = $(TECH_LEF) $(CELL_LEF) $(call macro_lefs,$(SECTOR_MACROS))
+CLOCK_LIBS_sector_slow = $(CELL_LIB_SLOW) $(call macro_libs_slow,$(SECTOR_MACROS))
+CLOCK_LIBS_sector_typ = $(CELL_LIB_TYP) $(call macro_libs_typ,$(SECTOR_MACROS))
+CLOCK_LIBS_sector_fast = $(CELL_LIB_FAST) $(call macro_libs_fast,$(SECTOR_MACROS))
+
+CLOCK_RESULTS_soest_tex = $(TOP)
+CLOCK_NAMES_soest_tex := clk trk_clk jtag_tck
+CLOCK_SDC_soest_tex = $(TOP_SDC)
+CLOCK_LEFS_soest_tex = $(TECH_LEF) $(CELL_LEF) $(call macro_lefs,$(TOP_MACROS)) $(SECTOR_VIEWS)/sector.lef
+CLOCK_LIBS_soest_tex_slow = $(CELL_LIB_SLOW) $(call macro_libs_slow,$(TOP_MACROS)) $(SECTOR_VIEWS)/sector_slow.lib
+CLOCK_LIBS_soest_tex_typ = $(CELL_LIB_TYP) $(call macro_libs_typ,$(TOP_MACROS)) $(SECTOR_VIEWS)/sector_typ.lib
+CLOCK_LIBS_soest_tex_fast = $(CELL_LIB_FAST) $(call macro_libs_fast,$(TOP_MACROS)) $(SECTOR_VIEWS)/sector_fast.lib
+
+# $(call clock_tree,level,def,spef folder,measurement,log)
+clock_tree = CLOCK_NAMES="$(CLOCK_NAMES_$1)" CLOCK_CORNERS="$(CLOCK_CORNERS)" CLOCK_LEFS="$(CLOCK_LEFS_$1)" \
+  CLOCK_SDC=$(CLOCK_SDC_$1) CLOCK_DEF=$2 CLOCK_LIBS_SLOW="$(CLOCK_LIBS_$1_slow)" CLOCK_LIBS_TYP="$(CLOCK_LIBS_$1_typ)" \
+  CLOCK_LIBS_FAST="$(CLOCK_LIBS_$1_fast)" CLOCK_SPEF_SLOW=$3/final_slow.spef CLOCK_SPEF_TYP=$3/final_typ.spef \
+  CLOCK_SPEF_FAST=$3/final_fast.spef CLOCK_OUT=$4 $(call layout,scripts/clock_tree.tcl,$5)
+
+clock_table = python3 scripts/clock_tree.py --level sector=$1/sector.tsv --level soest_tex=$1/soest_tex.tsv \
+  --power sector=$2 --power soest_tex=$3 --out $1/clock_tree.txt --groups $1/clock_groups.txt
+
+# the layouts are read as they stand and never made from here, because another run may be rebuilding them;
+# the script refuses an extraction older than its layout, and the table power figures of another layout
+$(CLOCK)/sector.tsv $(CLOCK)/soest_tex.tsv: $(CLOCK)/%.tsv: scripts/clock_tree.tcl FORCE
+	mkdir -p $(CLOCK)/logs
+	$(call clock_tree,$*,$(CLOCK_RESULTS_$*)/final.def,$(CLOCK_RESULTS_$*),$@,$(CLOCK)/logs/$*.log)
+	tail -n 1 $(CLOCK)/logs/$*.log
+
+$(CLOCK)/clock_tree.txt: $(CLOCK)/sector.tsv $(CLOCK)/soest_tex.tsv scripts/clock_tree.py
+	$(call clock_table,$(CLOCK),$(CLOCK_POWER_SECTOR),$(CLOCK_POWER_TOP))
+	cat $@
+
+# bad inputs that must fail, each on the sector: the clock port unhooked from the tree, the root buffer left
+# without loads, an extraction missing, a measurement with a line that the table does not know, and power
+# figures of another layout
+CLOCK_SELFTEST := $(CLOCK)/selftest
+
+clock-tree-selftest: $(CLOCK)/sector.tsv scripts/clock_tree.py
+	rm -rf $(CLOCK_SELFTEST) && mkdir -p $(CLOCK_SELFTEST)
+	sed -E 's/^( +- clk \( PIN clk \)) \( [^)]* \)/\1/' $(SECTOR)/final.def > $(CLOCK_SELFTEST)/unhooked.def
+	! cmp -s $(SECTOR)/final.def $(CLOCK_SELFTEST)/unhooked.def
+	touch -r $(SECTOR)/final.def $(CLOCK_SELFTEST)/unhooked.def
+	! $(call clock_tree,sector,$(CLOCK_SELFTEST)/unhooked.def,$(SECTOR),$(CLOCK_SELFTEST)/unhooked.tsv,$\
+	  $(CLOCK_SELFTEST)/unhooked.log) > /dev/null
+	grep "^FAIL sector: port clk drives no cell" $(CLOCK_SELFTEST)/unhooked.log
+	sed -E 's/^( +- clknet_0_clk \( clkbuf_0_clk X \)) .*( \+ USE CLOCK)/\1\2/' $(SECTOR)/final.def \
+	  > $(CLOCK_SELFTEST)/unloaded.def
+	! cmp -s $(SECTOR)/final.def $(CLOCK_SELFTEST)/unloaded.def
+	touch -r $(SECTOR)/final.def $(CLOCK_SELFTEST)/unloaded.def
+	! $(call clock_tree,sector,$(CLOCK_SELFTEST)/unloaded.def,$(SECTOR),$(CLOCK_SELFTEST)/unloaded.tsv,$\
+	  $(CLOCK_SELFTEST)/unloaded.log) > /dev/null
+	grep "^FAIL sector: clk reaches no register" $(CLOCK_SELFTEST)/unloaded.log
+	mkdir -p $(CLOCK_SELFTEST)/extraction
+	cp -p $(SECTOR)/final_slow.spef $(SECTOR)/final_fast.spef $(CLOCK_SELFTEST)/extraction
+	! $(call clock_tree,sector,$(SECTOR)/final.def,$(CLOCK_SELFTEST)/extraction,$(CLOCK_SELFTEST)/extraction.tsv,$\
+	  $(CLOCK_SELFTEST)/extraction.log) > /dev/null
+	grep "^FAIL missing input $(CLOCK_SELFTEST)/extraction/final_typ.spef" $(CLOCK_SELFTEST)/extraction.log
+	mkdir -p $(CLOCK_SELFTEST)/unparsed
+	cp $(CLOCK)/sector.tsv $(CLOCK_SELFTEST)/unparsed/sector.tsv
+	sed 's/^sinks\tclk\ttyp\tregister\t/sinks\tclk\ttyp\tregister /' $(CLOCK)/sector.tsv \
+	  > $(CLOCK_SELFTEST)/unparsed/soest_tex.tsv
+	! $(call clock_table,$(CLOCK_SELFTEST)/unparsed,$(CLOCK_POWER_SECTOR),$(CLOCK_POWER_SECTOR)) > /dev/null
+	grep "^FAIL .*unparsed/soest_tex.tsv:[0-9]*: unparsed line: sinks" $(CLOCK_SELFTEST)/unparsed/clock_tree.txt
+	mkdir -p $(CLOCK_SELFTEST)/stale/power $(CLOCK_SELFTEST)/stale/table
+	cp $(CLOCK_POWER_SECTOR)/power/instances.tsv $(CLOCK_SELFTEST)/stale/power
+	sed -E 's|("$(SECTOR)/final.def": ")[0-9a-f]+|\10000|' $(CLOCK_POWER_SECTOR)/report.json \
+	  > $(CLOCK_SELFTEST)/stale/report.json
+	! cmp -s $(CLOCK_POWER_SECTOR)/report.json $(CLOCK_SELFTEST)/stale/report.json
+	! python3 scripts/clock_tree.py --level sector=$(CLOCK)/sector.tsv --power sector=$(CLOCK_SELFTEST)/stale \
+	  --out $(CLOCK_SELFTEST)/stale/table/clock_tree.txt --groups $(CLOCK_SELFTEST)/stale/table/clock_groups.txt \
+	  > /dev/null
+	grep "^FAIL .*the power figures are of another $(SECTOR)/final.def" $(CLOCK_SELFTEST)/stale/table/clock_tree.txt
+
+clock-tree: $(CLOCK)/clock_tree.txt
+
+.PHONY: clock-tree clock-tree-selftest
