@@ -261,7 +261,8 @@ OWN_CHECKS := check-floorplan check-floorplan-top check-keepout check-gating-sec
 # run recorded in runs/signoff.csv; without it the run records its figures there
 SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release,--record)
 
-signoff: $(SECTOR)/final.gds $(TOP)/final.gds
+signoff: $(SECTOR)/final.gds $(TOP)/final.gds $(SECTOR)/reports/6_final.corners.txt $(TOP)/reports/6_final.corners.txt \
+  $(foreach corner,$(SPEF_CORNERS),$(SECTOR)/final_$(corner).spef $(TOP)/final_$(corner).spef)
 	@mkdir -p build/logs
 	@failed=""; \
 	for level in sector soest_tex; do \
