@@ -170,7 +170,7 @@ tests, and the run that shows the result.
        partition's worst path).
      - major
      - every extraction takes the technology LEF's resistances; a gap of
-       0.09 ns to sign-off's extraction remains, its cause not found
+       0.09 ns to sign-off's extraction remained, closed under L7
      - hand-off timing against sign-off, run ``closure``
    * - L4
      - The power figures were measured over 600 cycles, shorter than four
@@ -198,3 +198,32 @@ tests, and the run that shows the result.
      - the specification gives the return time and the hold lengths, and the
        bench checks them and sends tracks into the hold
      - ``tb`` reset, ecc and bist; mutation check, run ``closure``
+   * - L7
+     - The gap of L3 remained after the resistance fix: the router's
+       extractor counts a wire's capacitance to the metal of the layers
+       around it, 0.16 fF more than sign-off's on a short net, so the
+       partition's worst setup path read 93 ps low and its fast-corner hold
+       7 ps high. The partition's views, which the top is laid out and
+       signed off with, the flat timing and the hand-off carried the
+       optimistic hold.
+     - major
+     - the final layouts are extracted from their DEF as sign-off extracts
+       them, and every timing view reads those files; the partition's views
+       changed, so the top was laid out again
+     - hand-off timing against sign-off's slack items in every mode and
+       corner, within 2 ps at both levels (``runs/extraction.rst``)
+   * - L8
+     - The BIST test checked that the last tracks were taken on fixed
+       ``trk_clk`` edges before ``trk_ready`` fell, which holds at one
+       starting phase of the two clocks and not at another. The team's
+       simulator also ran the bench at 10 ps resolution, because the bench
+       had no timescale of its own.
+     - minor
+     - the expected edges are derived from the start of the hold, seen at
+       the masked link, and the synchronizer depths, with one edge of
+       uncertainty; the bench has a 1 ns / 1 ps timescale and takes the
+       start of ``trk_clk`` from ``+trk_phase_ps``
+     - ``tb`` bist at eight phases in the team's simulator (``make
+       bist-phases``) and at ten in Verilator, and its refusal of the track
+       receiver without the L5 fix (``make bist-phases-selftest``), run
+       ``release-1.0.1``

@@ -64,13 +64,27 @@ levels apart.
    * - ``MANIFEST.tsv``
      - each file with its size and the commit that built it
 
+The SPEF of each level is extracted from its final DEF with the rules,
+model and layer resistances that sign-off uses, at 1.12 times the extracted
+capacitance at the slow corner, 1.0 at typical and 0.88 at the fast corner.
+The timing reports lie within 10 ps of sign-off's in every mode and corner,
+on the same worst endpoints (``make handoff`` checks this against the last
+sign-off run).
+
 Each timing model is written in a session of its own, because with several
 corners loaded the fast model takes the slow corner's delays. The models are
 written from constraints without ``set_driving_cell``, which the model would
 otherwise count into every arc. Each model keeps the arcs of ``scan_en``
-and ``scan_mode``, so that it serves every mode. The netlists leave out the
-filler cells,
-which stand only in the GDS.
+and ``scan_mode``, so that it serves every mode. ``make handoff`` times each
+model under the ``func`` constraints and compares it with its block on the
+same extraction: every input's setup and hold time and every output's
+earliest and latest arrival agree within 10 ps or 2% of the block's figure,
+whichever is larger, at every corner. The top level's models have no arc on
+``rst_n``, ``trk_rst_n`` and ``jtag_trst_n``, whose only check is the delay
+bound given under `Clocks and resets`_. A Liberty arc cannot state such a
+bound, and the model writer turns it into a setup arc from which the clock
+tree's insertion delay has been taken, up to 3.4 ns optimistic. The netlists
+leave out the filler cells, which stand only in the GDS.
 
 .. list-table:: Corners
    :header-rows: 1
@@ -280,8 +294,11 @@ are asynchronous to each other. Each reset is asserted asynchronously and
 released inside the block through a two-stage synchronizer of its own
 domain, so the chip needs no reset synchronizer of its own. A reset of one
 domain alone leaves the others running, with the outcomes given in
-:doc:`interface`. The resets have no budget. Inside the block their wires
-are bounded by one ``clk`` period, 7.352 ns.
+:doc:`interface`. The resets have no budget at the block's pins. Inside the
+block their wires are bounded by one ``clk`` period, 7.352 ns, from the pin,
+without clock latency (``set_max_delay -ignore_clock_latency`` in the
+constraints). The timing models carry no arc for them, so the chip's own
+timing does not check this bound.
 
 .. list-table::
    :header-rows: 1
