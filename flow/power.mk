@@ -189,21 +189,25 @@ ir-selftest: $(POWER_INPUTS)/soest_tex.def $(POWER)/full/instances.tsv $(POWER_I
 	! $(call ir_check,$(IR_SELFTEST)/top,$(POWER_IR)/sector,$(POWER_IR_SCALE),$(IR_SELFTEST)/ir.txt) > /dev/null
 	grep "^FAIL VDD top .* over" $(IR_SELFTEST)/ir.txt
 
-# flat timing of the top with the four sectors, in each mode at the slow and fast corners
+# flat timing of the top with the four sectors, in each mode at the slow and fast corners, one corner a session
+# as in sign-off: with both loaded, the port budgets' reference at the fast corner takes the slow one's arrivals
 POWER_TIMING := $(POWER)/timing
 POWER_MODES := func shift bist
-flat_timing = TIMING_MODE=$1 TIMING_CORNERS="slow fast" TIMING_LIBS_SLOW="$(POWER_LIBS_SLOW)" \
+POWER_TIMING_CORNERS := slow fast
+flat_timing = TIMING_MODE=$1 TIMING_CORNERS=$2 TIMING_LIBS_SLOW="$(POWER_LIBS_SLOW)" \
   TIMING_LIBS_FAST="$(POWER_LIBS_FAST)" TIMING_NETLISTS="$(POWER_NETLISTS)" TIMING_TOP=soest_tex TIMING_SDC=$(TOP_SDC) \
   TIMING_PROPAGATED=$(POWER_TOP_ROUTED) TIMING_SPEF="$(POWER_SPEF)" TIMING_SETTINGS=flow/soest_tex/settings.tcl \
-  TIMING_OUT=$2 TIMING_REPORTS=$(dir $2) \
-  $(call layout,scripts/flat_timing.tcl,$3)
+  TIMING_OUT=$3 TIMING_REPORTS=$(dir $3) \
+  $(call layout,scripts/flat_timing.tcl,$4)
+POWER_TIMING_RESULTS := $(foreach mode,$(POWER_MODES),$(foreach corner,$(POWER_TIMING_CORNERS),\
+  $(POWER_TIMING)/$(mode)_$(corner).tsv))
 
-$(POWER_TIMING)/%.tsv: $(POWER_NETLISTS) $(POWER)/sector.spef $(POWER)/soest_tex.spef $(POWER_INPUTS)/top_routed \
-  scripts/flat_timing.tcl $(TOP_SDC) flow/soest_tex/settings.tcl
+$(POWER_TIMING_RESULTS): $(POWER_TIMING)/%.tsv: $(POWER_NETLISTS) $(POWER)/sector.spef $(POWER)/soest_tex.spef \
+  $(POWER_INPUTS)/top_routed scripts/flat_timing.tcl $(TOP_SDC) flow/soest_tex/settings.tcl
 	mkdir -p $(@D)
-	$(call flat_timing,$*,$@,$(POWER_TIMING)/$*.log)
+	$(call flat_timing,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),$@,$(POWER_TIMING)/$*.log)
 
-$(POWER)/flat_timing.ok: $(foreach mode,$(POWER_MODES),$(POWER_TIMING)/$(mode).tsv) scripts/timing_table.py
+$(POWER)/flat_timing.ok: $(POWER_TIMING_RESULTS) scripts/timing_table.py
 	rm -f $@
 	python3 scripts/timing_table.py --out $(POWER)/flat_timing.txt $(filter %.tsv,$^)
 	touch $@
@@ -212,7 +216,8 @@ $(POWER)/flat_timing.ok: $(foreach mode,$(POWER_MODES),$(POWER_TIMING)/$(mode).t
 flat-timing-selftest: $(POWER_NETLISTS) $(POWER)/sector.spef $(POWER)/soest_tex.spef scripts/flat_timing.tcl \
   scripts/timing_table.py
 	rm -rf $(POWER)/selftest/timing && mkdir -p $(POWER)/selftest/timing
-	TIMING_SETUP_UNCERTAINTY=10.0 $(call flat_timing,func,$(POWER)/selftest/timing/func.tsv,$(POWER)/selftest/timing/func.log)
+	TIMING_SETUP_UNCERTAINTY=10.0 $(call flat_timing,func,slow,$(POWER)/selftest/timing/func.tsv,$\
+	  $(POWER)/selftest/timing/func.log)
 	! python3 scripts/timing_table.py --out $(POWER)/selftest/timing/table.txt $(POWER)/selftest/timing/func.tsv > /dev/null
 	grep "^FAIL func slow setup" $(POWER)/selftest/timing/table.txt
 

@@ -12,20 +12,9 @@ foreach netlist $::env(TIMING_NETLISTS) {
 }
 link_design $::env(TIMING_TOP)
 
-# clocks stay ideal until the top has a clock tree, and the port budgets then count from its mean arrival
-set ::env(SIGNOFF_MODE) $mode
-set ::clock_tree_built $::env(TIMING_PROPAGATED)
-if {$::env(TIMING_PROPAGATED)} {
-  set_propagated_clock [all_clocks]
-}
-read_sdc $::env(TIMING_SDC)
-# only the self-test replaces the setup uncertainty, with one that no clock can meet
-if {[info exists ::env(TIMING_SETUP_UNCERTAINTY)]} {
-  set_clock_uncertainty -setup $::env(TIMING_SETUP_UNCERTAINTY) [all_clocks]
-}
-
 # the top's extraction at the top and each block's at its instances, with sign-off's spread of wire
-# capacitance about the extracted value at each corner
+# capacitance about the extracted value at each corner, read ahead of the constraints as in sign-off, since
+# the port budgets count from the clock arrival
 set settings [interp create -safe]
 interp eval $settings [read [set file [open $::env(TIMING_SETTINGS)]]]
 close $file
@@ -52,6 +41,18 @@ foreach corner $corners {
       read_spef -corner $corner -path $path [dict get $scaled_files $spef]
     }
   }
+}
+
+# clocks stay ideal until the top has a clock tree, and the port budgets then count from its mean arrival
+set ::env(SIGNOFF_MODE) $mode
+set ::clock_tree_built $::env(TIMING_PROPAGATED)
+if {$::env(TIMING_PROPAGATED)} {
+  set_propagated_clock [all_clocks]
+}
+read_sdc $::env(TIMING_SDC)
+# only the self-test replaces the setup uncertainty, with one that no clock can meet
+if {[info exists ::env(TIMING_SETUP_UNCERTAINTY)]} {
+  set_clock_uncertainty -setup $::env(TIMING_SETUP_UNCERTAINTY) [all_clocks]
 }
 
 set results [open $::env(TIMING_OUT) w]
