@@ -71,6 +71,127 @@ asynchronous. Each crossing is bounded by one ``clk`` period with
 ``set_max_delay -ignore_clock_latency`` to its capture register and has no
 hold check.
 
+Clock trees
+~~~~~~~~~~~
+
+Each level builds its ``clk`` tree from ``sg13g2_buf_2`` to
+``sg13g2_buf_16``, and the registers hang below 150 clock gates in a
+partition and 381 at the top level. A partition's port reaches its registers
+through 20 to 25 buffer levels. The top level reaches the four partitions'
+clock pins through nine levels, at 1.28 to 1.36 ns at the slow corner, and
+holds its own registers back to about 4.7 ns, through up to 38 levels, so
+that they meet the partitions' registers, whose own tree adds 3.3 to 3.5 ns
+behind the pin. The SRAMs' clocks lead the mean register by 0.06 to 0.14 ns.
+The figures below are those of ``make clock-tree`` in run ``release-1.0.1``,
+on each corner's extraction, in ns as minimum / mean / maximum.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 8 22 22 20 8 9
+
+   * - level
+     - corner
+     - registers
+     - SRAM clock pins
+     - partition clock pins
+     - skew
+     - in a gate's group
+   * - sector
+     - slow
+     - 3.331 / 3.432 / 3.520
+     - 3.261 / 3.295 / 3.335
+     -
+     - 0.189
+     - 0.192
+   * - sector
+     - typical
+     - 2.053 / 2.141 / 2.211
+     - 2.015 / 2.047 / 2.071
+     -
+     - 0.158
+     - 0.113
+   * - sector
+     - fast
+     - 1.362 / 1.420 / 1.471
+     - 1.338 / 1.360 / 1.375
+     -
+     - 0.109
+     - 0.069
+   * - soest_tex
+     - slow
+     - 4.500 / 4.677 / 4.960
+     - 4.469 / 4.551 / 4.634
+     - 1.284 / 1.314 / 1.359
+     - 0.460
+     - 0.249
+   * - soest_tex
+     - typical
+     - 2.829 / 2.958 / 3.092
+     - 2.809 / 2.851 / 2.893
+     - 0.815 / 0.839 / 0.858
+     - 0.263
+     - 0.144
+   * - soest_tex
+     - fast
+     - 1.920 / 2.017 / 2.082
+     - 1.916 / 1.940 / 1.964
+     - 0.559 / 0.578 / 0.598
+     - 0.162
+     - 0.096
+
+Skew is over all register clock pins of the level. The largest skew within
+one gate's group is at every corner that of the pins with no gate above them
+(57 in a partition, 309 at the top level). ``trk_clk`` reaches its 544
+registers at 0.888 to 0.939 ns and ``jtag_tck`` its 83 at 0.881 to 0.904 ns
+at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 10 8 18 10 32
+
+   * - level
+     - clock
+     - buffers
+     - gates
+     - share of cells
+     - levels
+     - power at typical (share of the level)
+   * - sector
+     - ``clk``
+     - 1,293
+     - 150
+     - 7.05% of 20,462
+     - 20 to 25
+     - 4.020 mW (24.8% of 16.199 mW)
+   * - soest_tex
+     - ``clk``
+     - 2,728
+     - 381
+     - 3.85% of 80,722
+     - 9 to 38
+     - 6.979 mW (8.2% of 84.957 mW)
+   * - soest_tex
+     - ``trk_clk``
+     - 109
+     - 8
+     - 0.14%
+     - 5
+     - 0.218 mW (0.3%)
+   * - soest_tex
+     - ``jtag_tck``
+     - 21 and an inverter
+     - 1
+     - 0.03%
+     - 5 to 7
+     - 0.035 mW (0.04%)
+
+Power is summed from sign-off's table of instances under the workload, and
+each tree's total equals sign-off's own clock group at each level. A tree's
+power holds its wires, while the clock pins' internal power stays with the
+registers and SRAMs. The top level's figure of 84.957 mW counts each
+partition with the 16.199 mW of its own run, so the top level's trees and
+the four partitions' together take 23.3 of the 84.96 mW, 27%.
+
 Port budgets
 ------------
 

@@ -284,7 +284,7 @@ taken outside on the next rising one. The budgets assume that an
 ``sg13g2_buf_4`` drives each clock input, an ``sg13g2_buf_2`` each other
 input, and that each output carries 20 fF. Every switching port meets a
 buffer inside the block, and repair never hangs a load on a port net ahead
-of its buffer (run ``release-1.0``).
+of its buffer (run ``release-1.0.1``).
 
 Clocks and resets
 -----------------
@@ -388,7 +388,7 @@ end flops of the delivered netlist are in ``scan/soest_tex_chains.csv``.
      - about 540
 
 All 21 chains were flushed through the final netlist in 5,507 cycles (run
-``release-1.0``).
+``release-1.0.1``).
 
 Memory BIST is requested by loading ``MBIST_CTRL`` (0100) and writing 1 in
 Update-DR, and withdrawn by writing 0. ``MBIST_STAT`` (0101) reports whether
@@ -481,8 +481,8 @@ analysis, as ``flow/soest_tex/settings.tcl`` and the ``[power]`` sources of
      - 3217.44, 32.58
 
 With ideal sources at these taps the static drop at 1.25 times full power is
-1.308% on VDD (1.158% in the top level, 0.150% in a partition) and 1.239% on
-VSS, against the specification's 2% (run ``release-1.0``).
+1.290% on VDD (1.142% in the top level, 0.148% in a partition) and 1.223% on
+VSS, against the specification's 2% (run ``release-1.0.1``).
 
 Keep-out
 --------
@@ -516,10 +516,12 @@ Inputs on a partition's east and west sides have no row near them, so their
 nets are routed on Metal5 and TopMetal1, with the diode in the band, and
 drop to the pin in a short stack. The router's own antenna repair follows on
 the global routes with a 20% ratio margin. The sign-off antenna check, by
-the technology LEF's rules, passes at both levels (run ``release-1.0``).
+the technology LEF's rules, passes at both levels (run ``release-1.0.1``).
 The kit's antenna deck, read strictly on the final GDS of the top, finds no
-net at its limit of 200. The worst ratio lies between 195 and 200, on 17
-cells, one of them near a partition edge (run ``closure``).
+net at its limit of 200 (run ``release-1.0.1``). On the top of release 1.0
+the worst ratio lay between 195 and 200, on 17 cells, one of them near a
+partition edge (run ``closure``); the ratios of the new top were not
+banded.
 
 Left to the chip
 ----------------
@@ -540,10 +542,10 @@ Left to the chip
        a driver joined only through a higher metal.
    * - static drop
      - The chip analyses its own grid with the block's current drawn at the
-       six taps a rail. The block's full-load power is 123.96 mW at the
-       typical corner (110.30 mW cells, 13.66 mW SRAMs), about 103 mA at
+       six taps a rail. The block's full-load power is 126.42 mW at the
+       typical corner (112.74 mW cells, 13.68 mW SRAMs), about 105 mA at
        1.2 V, with every event at the trigger interval (run
-       ``release-1.0``). The block's own drop analysis draws 1.25 times
+       ``release-1.0.1``). The block's own drop analysis draws 1.25 times
        that power.
    * - pad ring
      - The block has no pads. The chip provides the pads and drivers of
@@ -562,15 +564,17 @@ Not checked at block level
      - state
    * - metal density
      - The sign-off DRC notes that density was not checked (run
-       ``release-1.0``).
+       ``release-1.0.1``).
    * - the kit's extra DRC rules
      - Left out of the release run, as the sign-off command does above
-       10,000 cells. They ran once on the delivered layouts of both levels
-       (run ``closure``), with no marker.
+       10,000 cells. They ran once on the partition's layout with no marker
+       (run ``record-1.0.1``, as in ``closure``) and on the top's
+       (``runs/release-1.0.1.rst``).
    * - antennas across the partition edge
      - The sign-off antenna check reads the partition as its abstract. The
-       kit's deck read strictly on the merged GDS was run once by hand (run
-       ``closure``), and is not part of ``make signoff``.
+       kit's deck read strictly on the merged GDS was run once by hand on
+       the top of release 1.0.1, with no marker, and is not part of ``make
+       signoff``.
    * - drop
      - Static only, at the typical corner, from each instance's power of
        the full run. No dynamic or transistor-level drop analysis and no
@@ -581,12 +585,12 @@ Not checked at block level
      - Sign-off times the top level with the partition's models as given,
        so its slack leaves out the paths inside the partitions. Flat
        timing across both levels is the project's own check, and passes in
-       every mode and corner (run ``release-1.0``: ``func`` setup
-       +0.102 ns, hold +0.056 ns). No run compares the block's models in
-       ``lib/`` with flat timing. The flow's extraction, which the models,
-       the SPEF and the timing reports come from, reads the partition's
-       worst setup path 0.09 ns below sign-off's extraction of the same
-       layout, for a cause not found (run ``closure``).
+       every mode and corner (``func`` setup +0.195 ns; hold +0.030 ns in
+       run ``release-1.0.1``, with both corners in one session, and
+       +0.050 ns one corner a session on the same layouts). ``make
+       handoff`` compares each level's models with the block they stand
+       for, not with flat timing. The models carry no arc for the three
+       resets.
    * - strip input budget
      - Hold repair at the top can add delay cells to a strip input beyond
        the 0.4 ns that the partition's budget allows for the top-level wire
@@ -597,6 +601,6 @@ Not checked at block level
        its own. Its paths are those of ``func``, apart from the reset
        bypass.
    * - top-level equivalence to the RTL
-     - The sign-off rtl check compares 308 of 35,500 points (the track
+     - The sign-off rtl check compares 310 of 35,500 points (the track
        store's write data) by 20,000 random cycles rather than by proof
-       (run ``release-1.0``).
+       (run ``release-1.0.1``).

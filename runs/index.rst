@@ -160,6 +160,46 @@ estimated from placement. Area is the cells' and macros' area over the core.
      - 0
      - 0 (main rules)
      - 1,641,340 (top level's own)
+   * - record-1.0.1
+     - sector
+     - 8bcdda8
+     - clean build, signed off, figures recorded
+     - +0.195
+     - 0.000
+     - +0.049
+     - 0
+     - 0 (main and extra rules)
+     - 736,228
+   * - record-1.0.1
+     - soest_tex
+     - 8bcdda8
+     - clean build, signed off, figures recorded
+     - +0.234
+     - 0.000
+     - +0.109
+     - 0
+     - 0 (main rules)
+     - 1,680,576 (top level's own)
+   * - release-1.0.1
+     - sector
+     - f6fff4e
+     - clean build, release bars, signed off
+     - +0.195
+     - 0.000
+     - +0.049
+     - 0
+     - 0 (main rules)
+     - 736,228
+   * - release-1.0.1
+     - soest_tex
+     - f6fff4e
+     - clean build, release bars, signed off
+     - +0.234
+     - 0.000
+     - +0.109
+     - 0
+     - 0 (main rules)
+     - 1,680,576 (top level's own)
 
 Records
 -------
@@ -177,3 +217,5 @@ Records
    signoff-clean
    closure
    release-1.0
+   extraction
+   release-1.0.1
