@@ -568,8 +568,8 @@ Not checked at block level
    * - the kit's extra DRC rules
      - Left out of the release run, as the sign-off command does above
        10,000 cells. They ran once on the partition's layout with no marker
-       (run ``record-1.0.1``, as in ``closure``) and on the top's
-       (``runs/release-1.0.1.rst``).
+       (run ``record-1.0.1``, as in ``closure``) and on the top's, which
+       passed (``runs/release-1.0.1.rst``).
    * - antennas across the partition edge
      - The sign-off antenna check reads the partition as its abstract. The
        kit's deck read strictly on the merged GDS was run once by hand on

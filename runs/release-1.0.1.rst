@@ -213,9 +213,24 @@ Layout checks outside the release run
 
 The top's new GDS (that of ``record-1.0.1``, from the same DEF) was checked
 with the kit's antenna deck read strictly, as in ``closure``, at four
-threads in 3,256 seconds: no marker. The kit's extra DRC rules on the same
-GDS, by ``--only drc`` with ``extra_rules = true`` in a copy of the
-configuration, are reported below.
+threads in 3,256 seconds: no marker. The kit's extra DRC rules ran on the
+same GDS by ``--only drc`` with ``extra_rules = true`` in a copy of the
+configuration, beside the release run:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 10507 s
+           note: black boxes, not checked inside: sector (passed in build/signoff/sector/report.json)
+           note: density was not checked
+
+One of the extra decks marked one Metal3 shape for its area (M3.d, 0.144
+um2) at (916.845, 1404.8) to (917.365, 1405.0) um, 1.2 um inside
+``u_sector0``'s north edge, which sign-off sets aside as inside the black
+box. Its copy of the layout keeps the partition's own wire there but not
+the via cells that it merges with, so the shape read 0.104 um2. In the
+merged GDS the polygon with its via enclosures is 0.1449 um2, and the
+partition's own sign-off DRC with the extra rules (``record-1.0.1``) found
+no marker. The partition's layout is that of release 1.0.
 
 Not run
 -------
