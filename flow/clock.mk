@@ -1,5 +1,6 @@
 CLOCK := build/clock
 CLOCK_CORNERS := slow typ fast
+CLOCK_TARGETS := flow/clock_targets.tsv
 $(CLOCK)/% clock-tree clock-tree-selftest: THREADS := 4
 
 # sign-off's output folders that hold each level's power check
@@ -28,8 +29,9 @@ clock_tree = CLOCK_NAMES="$(CLOCK_NAMES_$1)" CLOCK_CORNERS="$(CLOCK_CORNERS)" CL
   CLOCK_LIBS_FAST="$(CLOCK_LIBS_$1_fast)" CLOCK_SPEF_SLOW=$3/final_slow.spef CLOCK_SPEF_TYP=$3/final_typ.spef \
   CLOCK_SPEF_FAST=$3/final_fast.spef CLOCK_OUT=$4 $(call layout,scripts/clock_tree.tcl,$5)
 
+# $(call clock_table,folder of the measurements and the table,sector power,top power,bars)
 clock_table = python3 scripts/clock_tree.py --level sector=$1/sector.tsv --level soest_tex=$1/soest_tex.tsv \
-  --power sector=$2 --power soest_tex=$3 --out $1/clock_tree.txt --groups $1/clock_groups.txt
+  --power sector=$2 --power soest_tex=$3 --targets $4 --out $1/clock_tree.txt --groups $1/clock_groups.txt
 
 # the layouts are read as they stand and never made from here, because another run may be rebuilding them;
 # the script refuses an extraction older than its layout, and the table power figures of another layout
@@ -38,16 +40,19 @@ $(CLOCK)/sector.tsv $(CLOCK)/soest_tex.tsv: $(CLOCK)/%.tsv: scripts/clock_tree.t
 	$(call clock_tree,$*,$(CLOCK_RESULTS_$*)/final.def,$(CLOCK_RESULTS_$*),$@,$(CLOCK)/logs/$*.log)
 	tail -n 1 $(CLOCK)/logs/$*.log
 
-$(CLOCK)/clock_tree.txt: $(CLOCK)/sector.tsv $(CLOCK)/soest_tex.tsv scripts/clock_tree.py
-	$(call clock_table,$(CLOCK),$(CLOCK_POWER_SECTOR),$(CLOCK_POWER_TOP))
-	cat $@
+# the table is written here rather than by a rule of its own, because make deletes the target of a failed
+# rule and a missed bar must leave the whole table in place
+clock-tree: $(CLOCK)/sector.tsv $(CLOCK)/soest_tex.tsv scripts/clock_tree.py $(CLOCK_TARGETS)
+	rm -f $(CLOCK)/clock_tree.txt
+	$(call clock_table,$(CLOCK),$(CLOCK_POWER_SECTOR),$(CLOCK_POWER_TOP),$(CLOCK_TARGETS)) > /dev/null \
+	  || status=$$?; cat $(CLOCK)/clock_tree.txt; exit $${status:-0}
 
 # bad inputs that must fail, each on the sector: the clock port unhooked from the tree, the root buffer left
-# without loads, an extraction missing, a measurement with a line that the table does not know, and power
-# figures of another layout
+# without loads, an extraction missing, a measurement with a line that the table does not know, power
+# figures of another layout, register skew over its bar, and a bar file that lacks a figure and names another
 CLOCK_SELFTEST := $(CLOCK)/selftest
 
-clock-tree-selftest: $(CLOCK)/sector.tsv scripts/clock_tree.py
+clock-tree-selftest: $(CLOCK)/sector.tsv $(CLOCK)/soest_tex.tsv scripts/clock_tree.py $(CLOCK_TARGETS)
 	rm -rf $(CLOCK_SELFTEST) && mkdir -p $(CLOCK_SELFTEST)
 	sed -E 's/^( +- clk \( PIN clk \)) \( [^)]* \)/\1/' $(SECTOR)/final.def > $(CLOCK_SELFTEST)/unhooked.def
 	! cmp -s $(SECTOR)/final.def $(CLOCK_SELFTEST)/unhooked.def
@@ -71,7 +76,8 @@ clock-tree-selftest: $(CLOCK)/sector.tsv scripts/clock_tree.py
 	cp $(CLOCK)/sector.tsv $(CLOCK_SELFTEST)/unparsed/sector.tsv
 	sed 's/^sinks\tclk\ttyp\tregister\t/sinks\tclk\ttyp\tregister /' $(CLOCK)/sector.tsv \
 	  > $(CLOCK_SELFTEST)/unparsed/soest_tex.tsv
-	! $(call clock_table,$(CLOCK_SELFTEST)/unparsed,$(CLOCK_POWER_SECTOR),$(CLOCK_POWER_SECTOR)) > /dev/null
+	! $(call clock_table,$(CLOCK_SELFTEST)/unparsed,$(CLOCK_POWER_SECTOR),$(CLOCK_POWER_SECTOR),$(CLOCK_TARGETS)) \
+	  > /dev/null
 	grep "^FAIL .*unparsed/soest_tex.tsv:[0-9]*: unparsed line: sinks" $(CLOCK_SELFTEST)/unparsed/clock_tree.txt
 	mkdir -p $(CLOCK_SELFTEST)/stale/power $(CLOCK_SELFTEST)/stale/table
 	cp $(CLOCK_POWER_SECTOR)/power/instances.tsv $(CLOCK_SELFTEST)/stale/power
@@ -79,10 +85,27 @@ clock-tree-selftest: $(CLOCK)/sector.tsv scripts/clock_tree.py
 	  > $(CLOCK_SELFTEST)/stale/report.json
 	! cmp -s $(CLOCK_POWER_SECTOR)/report.json $(CLOCK_SELFTEST)/stale/report.json
 	! python3 scripts/clock_tree.py --level sector=$(CLOCK)/sector.tsv --power sector=$(CLOCK_SELFTEST)/stale \
-	  --out $(CLOCK_SELFTEST)/stale/table/clock_tree.txt --groups $(CLOCK_SELFTEST)/stale/table/clock_groups.txt \
-	  > /dev/null
+	  --targets $(CLOCK_TARGETS) --out $(CLOCK_SELFTEST)/stale/table/clock_tree.txt \
+	  --groups $(CLOCK_SELFTEST)/stale/table/clock_groups.txt > /dev/null
 	grep "^FAIL .*the power figures are of another $(SECTOR)/final.def" $(CLOCK_SELFTEST)/stale/table/clock_tree.txt
-
-clock-tree: $(CLOCK)/clock_tree.txt
+	mkdir -p $(CLOCK_SELFTEST)/skew
+	awk -F '\t' -v OFS='\t' '$$1 == "sinks" && $$3 == "slow" && $$4 == "register" \
+	  { $$5 = sprintf("%.3f", $$6 - 0.2); $$7 = sprintf("%.3f", $$6 + 0.2) } 1' $(CLOCK)/sector.tsv \
+	  > $(CLOCK_SELFTEST)/skew/sector.tsv
+	! cmp -s $(CLOCK)/sector.tsv $(CLOCK_SELFTEST)/skew/sector.tsv
+	cp $(CLOCK)/soest_tex.tsv $(CLOCK_SELFTEST)/skew/soest_tex.tsv
+	! $(call clock_table,$(CLOCK_SELFTEST)/skew,$(CLOCK_POWER_SECTOR),$(CLOCK_POWER_TOP),$(CLOCK_TARGETS)) > /dev/null
+	grep -E "^sector +skew +0.400 ns +[0-9.]+ ns +FAIL" $(CLOCK_SELFTEST)/skew/clock_tree.txt
+	grep "^FAIL sector skew: 0.400 ns, bar [0-9.]* ns$$" $(CLOCK_SELFTEST)/skew/clock_tree.txt
+	mkdir -p $(CLOCK_SELFTEST)/bars
+	sed 's/^skew\tsector\t/jitter\tsector\t/' $(CLOCK_TARGETS) > $(CLOCK_SELFTEST)/bars/clock_targets.tsv
+	! cmp -s $(CLOCK_TARGETS) $(CLOCK_SELFTEST)/bars/clock_targets.tsv
+	cp $(CLOCK)/sector.tsv $(CLOCK)/soest_tex.tsv $(CLOCK_SELFTEST)/bars
+	! $(call clock_table,$(CLOCK_SELFTEST)/bars,$(CLOCK_POWER_SECTOR),$(CLOCK_POWER_TOP),$\
+	  $(CLOCK_SELFTEST)/bars/clock_targets.tsv) > /dev/null
+	grep "^FAIL sector skew: [0-9.]* ns has no bar in $(CLOCK_SELFTEST)/bars/clock_targets.tsv" \
+	  $(CLOCK_SELFTEST)/bars/clock_tree.txt
+	grep "^FAIL $(CLOCK_SELFTEST)/bars/clock_targets.tsv:[0-9]*: sector jitter has a bar of .* that the table cannot" \
+	  $(CLOCK_SELFTEST)/bars/clock_tree.txt
 
 .PHONY: clock-tree clock-tree-selftest

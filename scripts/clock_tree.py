@@ -9,6 +9,8 @@ from pathlib import Path
 CORNERS = ("slow", "typ", "fast")
 SINKS = ("register", "memory", "bist", "partition")
 TREE = ("buffer", "inverter", "gate")
+UNITS = {"tree_power": "mW", "sink_levels": "levels", "register_levels": "levels", "insertion": "ns", "skew": "ns",
+         "partition_offset": "ns", "all_tree_power": "mW"}
 
 
 class Failed(Exception):
@@ -38,6 +40,9 @@ def parse_line(level, fields):
     elif kind == "clock" and len(fields) == 8:
         level["clocks"][fields[1]] = dict(zip(("buffer", "inverter", "gate"), map(int, fields[2:5])),
                                           area=float(fields[5]), levels=(int(fields[6]), int(fields[7])))
+    elif kind == "levels" and len(fields) == 5 and fields[2] in SINKS:
+        depths = [None if value == "-" else int(value) for value in fields[3:5]]
+        level["depths"][fields[1], fields[2]] = tuple(depths)
     elif kind == "cell" and len(fields) == 4 and fields[2] in TREE:
         level["cells"].setdefault(fields[1], {})[fields[3]] = fields[2]
     elif kind == "sinks" and len(fields) == 8 and fields[2] in CORNERS and fields[3] in SINKS:
@@ -55,7 +60,7 @@ def parse_line(level, fields):
 def read_level(path):
     if not path.is_file() or path.stat().st_size == 0:
         raise Failed(f"missing measurement {path}")
-    level = {"clocks": {}, "groups": {}, "sinks": {}, "cells": {}, "inverted": {}}
+    level = {"clocks": {}, "groups": {}, "sinks": {}, "cells": {}, "inverted": {}, "depths": {}}
     for number, line in enumerate(path.read_text().splitlines(), 1):
         try:
             parse_line(level, line.split("\t"))
@@ -66,6 +71,8 @@ def read_level(path):
     if not level["layout"].is_file() or int(level["layout"].stat().st_mtime) != level["time"]:
         raise Failed(f"{path}: {level['layout']} has changed since it was measured")
     for clock in level["clocks"]:
+        if any((clock, kind) not in level["depths"] for kind in SINKS):
+            raise Failed(f"{path}: {clock} has no levels for each kind of sink")
         for corner in CORNERS:
             registers = level["sinks"].get((clock, corner, "register"))
             if registers is None or registers[3] == 0:
@@ -118,6 +125,128 @@ def figure(value, digits=3):
     return "-" if value is None else f"{value:.{digits}f}"
 
 
+# power of each tree in mW, its buffers and inverters apart from its gates
+def tree_power(level, run):
+    power = run["power"]
+    trees = {}
+    for clock in level["clocks"]:
+        cells = level["cells"].get(clock, {})
+        missing = [name for name in cells if name not in power]
+        if missing:
+            raise Failed(f"{run['folder']}: {len(missing)} tree cells of {level['name']} are not in its table, "
+                         f"such as {missing[0]}")
+        buffers = 1e3 * sum(power[name][1] for name, kind in cells.items() if kind != "gate")
+        gates = 1e3 * sum(power[name][1] for name, kind in cells.items() if kind == "gate")
+        trees[clock] = (buffers, gates)
+    return trees
+
+
+def read_targets(path):
+    if not path.is_file():
+        raise Failed(f"missing clock tree targets {path}")
+    lines = path.read_text().splitlines()
+    if not lines or lines[0].split("\t") != ["figure", "level", "bar", "unit"]:
+        raise Failed(f"{path}: no header")
+    targets = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        try:
+            if len(fields) != 4 or not all(fields):
+                raise ValueError
+            name, level, text, unit = fields
+            bar = float(text)
+        except ValueError:
+            raise Failed(f"{path}:{number}: unparsed line: {line}") from None
+        if (level, name) in targets:
+            raise Failed(f"{path}:{number}: a second bar for {level} {name}")
+        targets[level, name] = {"bar": bar, "text": text, "unit": unit, "line": number}
+    if not targets:
+        raise Failed(f"{path}: no bars")
+    return targets
+
+
+# figures judged against the bars, delays at the slow corner; a level that clocks partitions is judged on its
+# registers' levels and on its partitions, any other level on its deepest sink
+def measure(levels, powers, main):
+    found = {}
+    cells = {}
+    tops = {level["name"] for level in levels if level["sinks"][main, CORNERS[0], "partition"][3]}
+    for level in levels:
+        name = level["name"]
+        registers = level["sinks"][main, CORNERS[0], "register"]
+        tree = level["clocks"][main]
+        found[name, "tree_power"] = sum(tree_power(level, powers[name])[main])
+        cells[name, "tree_power"] = (tree["buffer"], tree["inverter"], tree["gate"])
+        found[name, "insertion"] = registers[1]
+        found[name, "skew"] = registers[2] - registers[0]
+        if name in tops:
+            found[name, "register_levels"] = level["depths"][main, "register"][1]
+        else:
+            found[name, "sink_levels"] = tree["levels"][1]
+
+    partitions = [level for level in levels if level["name"] not in tops]
+    for top in [level for level in levels if level["name"] in tops and len(partitions) == 1]:
+        name = top["name"]
+        partition = partitions[0]
+        pins = top["sinks"][main, CORNERS[0], "partition"]
+        seen = pins[1] + partition["sinks"][main, CORNERS[0], "register"][1]
+        found[name, "partition_offset"] = abs(found[name, "insertion"] - seen)
+        trees = tree_power(top, powers[name])
+        found[name, "all_tree_power"] = sum(map(sum, trees.values())) + pins[3] * found[partition["name"], "tree_power"]
+        counts = [sum(top["clocks"][clock][kind] for clock in trees) + pins[3] * partition["clocks"][main][kind]
+                  for kind in TREE]
+        cells[name, "all_tree_power"] = tuple(counts)
+    return {key: round(value, 3) for key, value in found.items()}, cells
+
+
+def judge(found, targets, path):
+    rows = []
+    failures = []
+    for key in [*targets, *[key for key in found if key not in targets]]:
+        level, name = key
+        unit = UNITS.get(name, "")
+        value = found.get(key)
+        target = targets.get(key)
+        digits = 0 if unit == "levels" else 3
+        shown = "-" if value is None else f"{value:.{digits}f} {unit}"
+        bar = "-" if target is None else f"{target['text']} {target['unit']}"
+        failure = None
+        if target is None:
+            failure = f"{level} {name}: {shown} has no bar in {path}"
+        elif value is None:
+            failure = f"{path}:{target['line']}: {level} {name} has a bar of {bar} that the table cannot compute"
+        elif target["unit"] != unit:
+            failure = f"{path}:{target['line']}: {level} {name} is in {unit}, its bar in {target['unit']}"
+        elif value > target["bar"]:
+            failure = f"{level} {name}: {shown}, bar {bar}"
+        rows.append((level, name, shown, bar, "pass" if failure is None else "FAIL"))
+        if failure is not None:
+            failures.append(failure)
+    return rows, failures
+
+
+def target_lines(rows, cells, main, path):
+    lines = ["Targets", ""]
+    text = (f"The figures are those of {main}, and each must not exceed its bar in {path}. Delays are at the "
+            f"slow corner and power at the typical corner, as in the tables above. Tree power counts a level's "
+            f"{main} tree, and all trees add the top level's own trees to its partitions' {main} trees, one for each "
+            f"partition clock pin. Sink levels are the buffer levels from the clock port to the deepest sink of any "
+            f"kind, register levels those to the deepest register. Insertion is the mean register arrival and skew "
+            f"its max - min. The partition offset is the difference between the mean arrival of the top level's "
+            f"registers and that of the partitions' registers as the top sees them (the mean arrival of its "
+            f"partition clock pins plus the partition's own mean insertion).")
+    lines += textwrap.wrap(text, 100)
+    lines.append("")
+    header = f"{'level':<10} {'figure':<17} {'measured':>12} {'bar':>10} {'result':>6}  tree cells"
+    lines += [header, "-" * len(header)]
+    for level, name, shown, bar, result in rows:
+        counts = cells.get((level, name))
+        note = "" if counts is None else f"buffers {counts[0]}, inverters {counts[1]}, gates {counts[2]}"
+        lines.append(f"{level:<10} {name:<17} {shown:>12} {bar:>10} {result:>6}  {note}".rstrip())
+    lines.append("")
+    return lines
+
+
 def tabulate(levels, powers, main):
     lines = [f"Clock tree of {main} on the final layouts", ""]
     for level in levels:
@@ -165,19 +294,22 @@ def tabulate(levels, powers, main):
 
     lines.append("Tree cells: buffers and inverters from the clock port to the sinks, and the clock gates")
     lines.append("(sg13g2_slgcp_1). Cells of the level leave out fill, decap, tap and diode cells. Levels are the")
-    lines.append("buffers and inverters on the way from the port to the nearest and to the deepest sink. Falling")
-    lines.append("counts the sinks that rise on the clock's falling edge, whose arrival is counted from that edge.")
+    lines.append("buffers and inverters on the way from the port to the nearest and to the deepest sink, and")
+    lines.append("reg_levels those to the nearest and to the deepest register. Falling counts the sinks that rise")
+    lines.append("on the clock's falling edge, whose arrival is counted from that edge.")
     lines.append("")
     header = (f"{'level':<10} {'clock':<9} {'buffers':>7} {'invs':>5} {'gates':>5} {'cells':>7} {'cell_share':>10} "
-              f"{'area_um2':>10} {'area_share':>10} {'levels':>7} {'falling':>7}")
+              f"{'area_um2':>10} {'area_share':>10} {'levels':>7} {'reg_levels':>10} {'falling':>7}")
     lines += [header, "-" * len(header)]
     for level in levels:
         for clock, tree in level["clocks"].items():
             count = tree["buffer"] + tree["inverter"] + tree["gate"]
             levels_text = f"{tree['levels'][0]}..{tree['levels'][1]}"
+            registers = level["depths"][clock, "register"]
+            register_text = f"{registers[0]}..{registers[1]}"
             lines.append(f"{level['name']:<10} {clock:<9} {tree['buffer']:>7} {tree['inverter']:>5} {tree['gate']:>5} "
                          f"{level['count']:>7} {100 * count / level['count']:>9.2f}% {tree['area']:>10.1f} "
-                         f"{100 * tree['area'] / level['area']:>9.2f}% {levels_text:>7} "
+                         f"{100 * tree['area'] / level['area']:>9.2f}% {levels_text:>7} {register_text:>10} "
                          f"{level['inverted'][clock, CORNERS[0]]:>7}")
     lines.append("")
 
@@ -211,13 +343,7 @@ def tabulate(levels, powers, main):
         power = run["power"]
         table_total = 1e3 * sum(total for _, total in power.values())
         total = run["figures"]["power_mw"] if run["figures"] else table_total
-        for clock, cells in level["cells"].items():
-            missing = [name for name in cells if name not in power]
-            if missing:
-                raise Failed(f"{run['folder']}: {len(missing)} tree cells of {level['name']} are not in its table, "
-                             f"such as {missing[0]}")
-            buffers = 1e3 * sum(power[name][1] for name, kind in cells.items() if kind != "gate")
-            gates = 1e3 * sum(power[name][1] for name, kind in cells.items() if kind == "gate")
+        for clock, (buffers, gates) in tree_power(level, run).items():
             lines.append(f"{level['name']:<10} {clock:<14} {buffers:>10.3f} {gates:>9.3f} {buffers + gates:>8.3f} "
                          f"{total:>9.3f} {100 * (buffers + gates) / total:>6.2f}%")
         if run["figures"]:
@@ -253,6 +379,7 @@ def main():
     parser.add_argument("--level", action="append", required=True, help="NAME=measurement from clock_tree.tcl")
     parser.add_argument("--power", action="append", default=[], help="NAME=sign-off output folder with power/")
     parser.add_argument("--clock", default="clk")
+    parser.add_argument("--targets", required=True, help="bars of the clock tree, figure level bar unit")
     parser.add_argument("--out", required=True)
     parser.add_argument("--groups", required=True)
     args = parser.parse_args()
@@ -271,14 +398,21 @@ def main():
         if missing:
             raise Failed(f"no sign-off power figures given for {', '.join(missing)}")
         powers = {level["name"]: read_power(folders[level["name"]], level["layout"]) for level in levels}
+        targets = read_targets(Path(args.targets))
         lines = tabulate(levels, powers, args.clock)
+        found, cells = measure(levels, powers, args.clock)
     except Failed as failure:
         out.write_text(f"FAIL {failure}\n")
         print(f"FAIL {failure}")
         return 1
+    rows, failures = judge(found, targets, args.targets)
+    lines += [""] + target_lines(rows, cells, args.clock, args.targets)
+    lines += [f"FAIL {failure}" for failure in failures] or [f"clock tree targets: {len(rows)} bars met"]
     Path(args.groups).write_text("\n".join(group_lines(levels)) + "\n")
     out.write_text("\n".join(lines) + "\n")
-    return 0
+    for failure in failures:
+        print(f"FAIL {failure}")
+    return 1 if failures else 0
 
 
 if __name__ == "__main__":

@@ -245,6 +245,14 @@ foreach clock $clocks {
   set levels [lmap load $reached {lindex $load 1}]
   puts $file [join [list clock $clock [llength $::tree(buffer)] [llength $::tree(inverter)] [llength $::tree(gate)] \
     [format %.1f $tree_area] [tcl::mathfunc::min {*}$levels] [tcl::mathfunc::max {*}$levels]] \t]
+  foreach kind {register memory bist partition} {
+    set depths [lmap load $::loads($kind) {lindex $load 1}]
+    if {[llength $depths]} {
+      puts $file [join [list levels $clock $kind [tcl::mathfunc::min {*}$depths] [tcl::mathfunc::max {*}$depths]] \t]
+    } else {
+      puts $file [join [list levels $clock $kind - -] \t]
+    }
+  }
   foreach kind {buffer inverter gate} {
     foreach name $::tree($kind) {
       puts $file "cell\t$clock\t$kind\t$name"
