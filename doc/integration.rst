@@ -69,7 +69,12 @@ model and layer resistances that sign-off uses, at 1.12 times the extracted
 capacitance at the slow corner, 1.0 at typical and 0.88 at the fast corner.
 The timing reports lie within 10 ps of sign-off's in every mode and corner,
 on the same worst endpoints (``make handoff`` checks this against the last
-sign-off run).
+sign-off run). The flat reports are timed one corner a session, with the
+extraction read before the constraints, as sign-off times. With several
+corners loaded, the port budgets would count from a reference register
+chosen across all of them. At the slow and fast corners their worst setup
+and hold slack must lie within 2 ps of the project's flat check (``make
+flat-timing``), which ``make handoff`` runs when its tables are out of date.
 
 Each timing model is written in a session of its own, because with several
 corners loaded the fast model takes the slow corner's delays. The models are

@@ -118,8 +118,8 @@ handoff_reports = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/timing/$1_$2_$(
 handoff_stamps = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_STAMPS)/timing_$1_$(mode))
 handoff_outputs = TIMING_REPORTS=$(HANDOFF)/timing $(if $2,TIMING_WRITE_SDC=$(HANDOFF)/sdc/$1_$2.sdc)
 
-# $(call handoff_timing,level,mode,flow or written,constraints,results,more settings)
-handoff_timing = TIMING_LEVEL=$1 TIMING_MODE=$2 TIMING_CORNERS="$(HANDOFF_CORNERS)" \
+# $(call handoff_timing,level,mode,flow or written,constraints,results,more settings[,corners])
+handoff_timing = TIMING_LEVEL=$1 TIMING_MODE=$2 TIMING_CORNERS="$(or $7,$(HANDOFF_CORNERS))" \
   TIMING_LIBS_SLOW="$(call handoff_level_libs,$1,slow)" TIMING_LIBS_TYP="$(call handoff_level_libs,$1,typ)" \
   TIMING_LIBS_FAST="$(call handoff_level_libs,$1,fast)" TIMING_SPEF_SLOW="$(call handoff_level_spef,$1,slow)" \
   TIMING_SPEF_TYP="$(call handoff_level_spef,$1,typ)" TIMING_SPEF_FAST="$(call handoff_level_spef,$1,fast)" \
@@ -154,9 +154,20 @@ $(call handoff_stamps,flat): $(HANDOFF_STAMPS)/timing_flat_%: $(HANDOFF_NETLISTS
   $(call handoff_spef,sector) $(call handoff_all_libs,flat) $(TOP_SDC) scripts/handoff_timing.tcl FORCE
 	$(stamp)
 
-$(HANDOFF_TIMING)/flat_%.tsv $(call handoff_reports,flat,%) &: $(HANDOFF_STAMPS)/timing_flat_%
+# Flat timing runs one corner a session, as sign-off and the flat check do. With several corners loaded, the
+# port budgets count from the register nearest the mean clock arrival at all of them, which need not be the one
+# that a single corner takes.
+handoff_flat_results = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TIMING)/flat_$1_$(corner).tsv)
+handoff_flat_corner = $(call handoff_timing,flat,$1,flow,$(TOP_SDC),$(HANDOFF_TIMING)/flat_$1_$2.tsv,$\
+  $(call handoff_outputs,flat),$2)
+
+$(HANDOFF_TIMING)/flat_%.tsv $(call handoff_flat_results,%) $(call handoff_reports,flat,%) &: \
+  $(HANDOFF_STAMPS)/timing_flat_%
 	mkdir -p $(HANDOFF_TIMING) $(HANDOFF)/timing
-	$(call handoff_timing,flat,$*,flow,$(TOP_SDC),$(HANDOFF_TIMING)/flat_$*.tsv,$(call handoff_outputs,flat))
+	$(call handoff_flat_corner,$*,slow)
+	$(call handoff_flat_corner,$*,typ)
+	$(call handoff_flat_corner,$*,fast)
+	cat $(call handoff_flat_results,$*) > $(HANDOFF_TIMING)/flat_$*.tsv
 
 HANDOFF_LEVELS_TIMED := sector soest_tex flat
 HANDOFF_RESULTS := $(foreach level,$(HANDOFF_LEVELS_TIMED),$(foreach mode,$(HANDOFF_MODES),\
@@ -237,6 +248,23 @@ $(HANDOFF_AGREEMENT): $(foreach level,sector soest_tex,$(foreach mode,$(HANDOFF_
 	$(call handoff_agreement,soest_tex,$(HANDOFF)/timing,$(@D)/agreement_soest_tex.txt)
 	touch $@
 
+# Flat worst slacks against the flat check's (make flat-timing) in each mode at the corners that it times. Its
+# tables are made here when they are out of date, as the power figures are, and their digests join the stamps
+# that the end of the run checks, so that a rewrite by another run fails the hand-off.
+HANDOFF_FLAT_AGREEMENT := $(HANDOFF_WORK)/checks/flat_agreement.ok
+HANDOFF_FLAT_LIMIT_PS := 2
+handoff_flat_agreement = python3 scripts/flat_agreement.py --handoff $(HANDOFF)/timing/summary.csv --check $1 \
+  --modes $(HANDOFF_MODES) --corners $(POWER_TIMING_CORNERS) --limit-ps $(HANDOFF_FLAT_LIMIT_PS) > $2 || \
+  { cat $2; exit 1; }; tail -n 1 $2
+
+$(HANDOFF_STAMPS)/flat_agreement: $(HANDOFF)/timing/summary.csv $(POWER_TIMING_RESULTS) scripts/flat_agreement.py FORCE
+	$(stamp)
+
+$(HANDOFF_FLAT_AGREEMENT): $(HANDOFF_STAMPS)/flat_agreement
+	rm -f $@ && mkdir -p $(@D)
+	$(call handoff_flat_agreement,$(POWER_TIMING_RESULTS),$(@D)/flat_agreement.txt)
+	touch $@
+
 # scan chains of both final netlists, the sectors' traced through the sector netlist
 HANDOFF_SCAN_LIBERTY := $(addprefix --liberty ,$(call handoff_libs,slow,$(HANDOFF_MACROS_flat)))
 
@@ -294,16 +322,20 @@ $(HANDOFF)/MANIFEST.tsv: $(HANDOFF_STAMPS)/manifest
 handoff_unchanged = for stamp in $1/*; do sed '$$d' $$stamp | sha256sum --check --quiet --strict || \
   { echo "FAIL $$stamp: an input changed while the views were made"; exit 1; }; done
 
-handoff: $(HANDOFF)/MANIFEST.tsv $(HANDOFF_WORK)/checks.ok $(HANDOFF_MODEL_CHECKED) $(HANDOFF_AGREEMENT)
+handoff: $(HANDOFF)/MANIFEST.tsv $(HANDOFF_WORK)/checks.ok $(HANDOFF_MODEL_CHECKED) $(HANDOFF_AGREEMENT) \
+  $(HANDOFF_FLAT_AGREEMENT)
 	python3 scripts/handoff_check.py manifest $< --root $(HANDOFF) $(HANDOFF_VIEWS)
 	$(call handoff_unchanged,$(HANDOFF_STAMPS))
 	@echo "inputs unchanged since each step"
 
 # wrong inputs that the checks must refuse: the slow model as the fast one, an obstruction over the keep-out,
-# a view missing and another emptied in a linked copy of the views, and an input changed after its step
+# a view missing and another emptied in a linked copy of the views, an input changed after its step, and a copy
+# of the flat check's tables with one hold slack moved by 5 ps and then with a table missing
 HANDOFF_SELFTEST := $(HANDOFF_WORK)/selftest
+HANDOFF_SELFTEST_FLAT := $(addprefix $(HANDOFF_SELFTEST)/flat/,$(notdir $(POWER_TIMING_RESULTS)))
 
-handoff-selftest: $(HANDOFF)/MANIFEST.tsv $(HANDOFF_WORK)/checks.ok $(HANDOFF_MODEL_CHECKED) $(HANDOFF_AGREEMENT)
+handoff-selftest: $(HANDOFF)/MANIFEST.tsv $(HANDOFF_WORK)/checks.ok $(HANDOFF_MODEL_CHECKED) $(HANDOFF_AGREEMENT) \
+  $(HANDOFF_FLAT_AGREEMENT)
 	rm -rf $(HANDOFF_SELFTEST) && mkdir -p $(HANDOFF_SELFTEST)
 	! python3 scripts/handoff_check.py liberty --slow $(HANDOFF)/lib/soest_tex_slow.lib \
 	  --typ $(HANDOFF)/lib/soest_tex_typ.lib --fast $(HANDOFF)/lib/soest_tex_slow.lib > $(HANDOFF_SELFTEST)/liberty.txt
@@ -343,6 +375,18 @@ handoff-selftest: $(HANDOFF)/MANIFEST.tsv $(HANDOFF_WORK)/checks.ok $(HANDOFF_MO
 	grep "^func   slow   setup .* 9.999 .*FAIL slack" $(HANDOFF_SELFTEST)/agreement_soest_tex.txt
 	! ( $(call handoff_agreement,sector,$(HANDOFF_SELFTEST)/timing,$(HANDOFF_SELFTEST)/agreement_sector.txt) ) > /dev/null
 	grep "^bist   fast   hold .*FAIL endpoint not among" $(HANDOFF_SELFTEST)/agreement_sector.txt
+	mkdir -p $(HANDOFF_SELFTEST)/flat
+	cp $(POWER_TIMING_RESULTS) $(HANDOFF_SELFTEST)/flat
+	awk -F '\t' -v OFS='\t' '{$$5 = sprintf("%.3f", $$5 + 0.005)} 1' $(POWER_TIMING)/func_fast.tsv \
+	  > $(HANDOFF_SELFTEST)/flat/func_fast.tsv
+	! cmp -s $(POWER_TIMING)/func_fast.tsv $(HANDOFF_SELFTEST)/flat/func_fast.tsv
+	! ( $(call handoff_flat_agreement,$(HANDOFF_SELFTEST_FLAT),$(HANDOFF_SELFTEST)/flat_moved.txt) ) > /dev/null
+	grep "^FAIL func fast hold: hand-off [-0-9.]* ns, flat check [-0-9.]* ns, [0-9]* ps apart" \
+	  $(HANDOFF_SELFTEST)/flat_moved.txt
+	rm $(HANDOFF_SELFTEST)/flat/shift_slow.tsv
+	! ( $(call handoff_flat_agreement,$(HANDOFF_SELFTEST_FLAT),$(HANDOFF_SELFTEST)/flat_missing.txt) ) > /dev/null
+	grep "^FAIL no figures in .*/shift_slow.tsv" $(HANDOFF_SELFTEST)/flat_missing.txt
+	grep "^FAIL shift slow: no figures in the flat check" $(HANDOFF_SELFTEST)/flat_missing.txt
 
 # wrong inputs that the timing checks must refuse, made from the sector's own views so that no hand-off is
 # needed: its slow model with a setup arc taken out or a clock-to-output arc 1.2 times slower, a model table that
