@@ -88,7 +88,7 @@ $(TOP)/3_place.odb $(TOP)/3_place.def $(TOP)/3_place.v &: $(TOP_STAMPS)/place
 	cat $(TOP)/reports/3_place.slack.txt
 
 # top clock tree, with setup and hold repaired at the slow and fast corners
-$(TOP_STAMPS)/cts: $(TOP)/3_place.odb $(TOP_SDC) $(TOP_LIBS_FAST) flow/soest_tex/cts.tcl flow/soest_tex/settings.tcl \
+$(TOP_STAMPS)/cts: $(TOP)/3_place.odb $(TOP_SDC) $(TOP_LIBS_FAST) flow/soest_tex/cts.tcl flow/common/memory_clock.tcl flow/soest_tex/settings.tcl \
   flow/soest_tex/reports.tcl flow/common/libs.tcl flow/common/checks.tcl flow/common/reports.tcl FORCE
 	$(stamp)
 

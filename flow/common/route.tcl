@@ -55,6 +55,11 @@ check_placement
 
 # detailed route
 detailed_route -output_drc $reports/5_route.drc.rpt -verbose 1
+
+# repair on extracted wires, where a net that the router took round a crowded place reads its real length
+repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $hold_margin \
+  -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
+  -design_args [list -cap_margin $routed_cap_margin]
 set antennas [check_antennas -report_file $reports/5_route.antenna.txt]
 puts "route: $antennas antenna violations"
 

@@ -46,11 +46,17 @@ set sync_first_stage {*stage\[0\]*}
 
 # clock tree and the repairs after it, at both corners
 set timing_corners {slow fast}
-set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set clock_root_buffer sg13g2_buf_16
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# a clock gate drives one buf_8, which then drives its group, and sinks hang in groups of up to eight on a buf_4
+set clock_root_buffer sg13g2_buf_8
+set clock_leaf_buffer sg13g2_buf_4
 set clock_cluster_size 8
-set clock_buffer_distance 150
-set clock_max_skew 0.15
+set clock_buffer_distance 500
+set clock_max_slew 0.15
+# a memory's clock leads the registers that take its read data by this much at the slow corner
+set memory_clock_lead 0.05
+# no skew on purpose, so that setup repair leaves the tree as built
+set clock_max_skew 0
 # sign-off times the slow corner with 1.12 times the extracted capacitance, which took 0.18 ns off
 # the worst path, so setup repair keeps that much in hand
 set setup_margin 0.2
@@ -61,6 +67,10 @@ set capacitance_spread {slow 1.12 typ 1 fast 0.88}
 # routing
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set global_route_slack_limit -0.1
+# the repair on extracted wires reads them without sign-off's 12% more capacitance at the slow corner, so it
+# keeps that share of the limits and 0.3 ns of setup in hand
+set routed_setup_margin 0.3
+set routed_cap_margin 12
 set antenna_margin 20
 set diode_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

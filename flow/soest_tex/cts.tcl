@@ -4,6 +4,7 @@ source flow/common/libs.tcl
 source flow/common/checks.tcl
 source flow/common/reports.tcl
 source flow/soest_tex/reports.tcl
+source flow/common/memory_clock.tcl
 set_thread_count $::env(THREADS)
 
 read_db $::env(RESULTS)/3_place.odb
@@ -29,31 +30,7 @@ estimate_parasitics -placement
 report_corners 4_tree
 report_sectors 4_tree
 
-# a memory clocked after the registers that take its read data moves up its tree, a buffer at a time
-set slow_scene [lindex [sta::scenes] 0]
-foreach macro [get_cells -hierarchical -filter {ref_name =~ RM_IHPSG13_*}] {
-  set name [get_full_name $macro]
-  set captures {}
-  foreach data [get_pins $name/A_DOUT*] {
-    lappend captures {*}[capture_clock_pins $data]
-  }
-  set clock_pin [[ord::get_db_block] findITerm $name/A_CLK]
-  while {1} {
-    set memory [rise_arrival [get_pins $name/A_CLK] [$slow_scene name]]
-    set capture [tcl::mathfunc::min {*}[lmap pin $captures {rise_arrival $pin [$slow_scene name]}]]
-    set driver [[$clock_pin getNet] getFirstOutput]
-    if {$capture - $memory >= $memory_clock_lead || $driver eq "NULL" ||
-        ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-      break
-    }
-    set upper [[[$driver getInst] findITerm A] getNet]
-    puts [format "memory clock: %s at %.3f ns, its capture at %.3f ns, moved from %s to %s" $name $memory $capture \
-      [[$clock_pin getNet] getName] [$upper getName]]
-    $clock_pin disconnect
-    $clock_pin connect $upper
-    estimate_parasitics -placement
-  }
-}
+lead_memory_clocks $memory_clock_lead
 
 # buffers with the scan enable free, so that it keeps its tree
 unset_case_analysis [get_ports {scan_en scan_mode}]
