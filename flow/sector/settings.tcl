@@ -67,9 +67,9 @@ set capacitance_spread {slow 1.12 typ 1 fast 0.88}
 # routing
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set global_route_slack_limit -0.1
-# the repair on extracted wires reads them without sign-off's 12% more capacitance at the slow corner, so it
-# keeps that share of the limits and 0.3 ns of setup in hand
-set routed_setup_margin 0.3
+# the repair on extracted wires reads them without sign-off's 12% more capacitance at the slow corner, which
+# costs up to 0.16 ns on paths with long nets, so it keeps that share of the limits and 0.45 ns in hand
+set routed_setup_margin 0.45
 set routed_cap_margin 12
 set antenna_margin 20
 set diode_cell sg13g2_antennanp
