@@ -18,8 +18,8 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # tree, balanced against the sectors' own insertion delay that their models give
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_size $clock_cluster_size -distance_between_buffers $clock_buffer_distance \
-  -max_skew $clock_max_skew
+  -sink_clustering_buffer $clock_leaf_buffer -sink_clustering_size $clock_cluster_size \
+  -distance_between_buffers $clock_buffer_distance -max_slew $clock_max_slew -max_skew $clock_max_skew
 report_cts -out_file $::env(RESULTS)/reports/4_cts.tree.txt
 
 # port budgets follow the tree, so the constraints are read again

@@ -158,7 +158,7 @@ check_placement
 detailed_route -output_drc $reports/5_route.drc.rpt -verbose 1
 
 # repair on extracted wires, whose capacitance the estimates read low on long nets
-repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $hold_margin \
+repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
   -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
   -design_args [list -cap_margin $routed_cap_margin]
 set antennas [check_antennas -report_file $reports/5_route.antenna.txt]

@@ -43,11 +43,11 @@ set macro_strap_pitch 20.0
 # feed taps on the ring's TopMetal2 sides, x and y in microns: three on the north side at a sixth, a half and
 # five sixths of its length west of the keep-out, three on the south side in the middle of the channels
 set power_taps_vdd {
-  {TopMetal2 598.94 2184.16} {TopMetal2 1717.14 2184.16} {TopMetal2 2835.34 2184.16}
+  {TopMetal2 598.94 2187.94} {TopMetal2 1717.14 2187.94} {TopMetal2 2835.34 2187.94}
   {TopMetal2 1089.12 19.58} {TopMetal2 2153.28 19.58} {TopMetal2 3217.44 19.58}
 }
 set power_taps_vss {
-  {TopMetal2 598.94 2171.16} {TopMetal2 1717.14 2171.16} {TopMetal2 2835.34 2171.16}
+  {TopMetal2 598.94 2174.94} {TopMetal2 1717.14 2174.94} {TopMetal2 2835.34 2174.94}
   {TopMetal2 1089.12 32.58} {TopMetal2 2153.28 32.58} {TopMetal2 3217.44 32.58}
 }
 
@@ -66,13 +66,15 @@ set sync_first_stage {*stage\[0\]*}
 
 # clock tree and the repairs after it, at both corners
 set timing_corners {slow fast}
-set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set clock_root_buffer sg13g2_buf_16
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_8
+set clock_leaf_buffer sg13g2_buf_4
 set clock_cluster_size 8
 # the sectors' clock pins lie up to 2.5 mm from the clock port, and the top's registers wait for the sectors'
-# own insertion delay behind them, so the tree takes long steps to reach them early
-set clock_buffer_distance 400
-set clock_max_skew 0.15
+# own insertion delay behind them, so the trunk takes long steps to reach them early
+set clock_buffer_distance 1100
+set clock_max_slew 0.15
+set clock_max_skew 0
 # a memory's clock leads the registers that take its read data by this much at the slow corner
 set memory_clock_lead 0.05
 # estimates read long nets faster than extraction does, so setup repair keeps 0.2 ns in hand
@@ -86,8 +88,10 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 
 set remote_layers {Metal5 TopMetal1}
 set global_route_slack_limit -0.1
 # the repair on extracted wires reads them without sign-off's extra capacitance at the slow corner, which
-# costs up to 0.4 ns on the late paths that long wires make, so it keeps that much in hand
-set routed_setup_margin 0.45
+# costs up to 0.4 ns on the late paths that long wires and weak drivers make, so it keeps 0.6 ns in hand
+set routed_setup_margin 0.6
+# and at the fast corner sign-off's 12% less capacitance takes up to 0.02 ns off its hold slack
+set routed_hold_margin 0.13
 # and for the same reason its capacitance limits keep sign-off's 12% in hand at that corner
 set routed_cap_margin 12
 set antenna_margin 20
