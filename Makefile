@@ -94,7 +94,7 @@ $(SECTOR)/3_place.odb $(SECTOR)/3_place.def $(SECTOR)/3_place.v &: $(SECTOR_STAM
 	cat $(SECTOR)/reports/3_place.slack.txt
 
 # sector clock tree, with setup and hold repaired at the slow and fast corners
-$(SECTOR_STAMPS)/cts: $(SECTOR)/3_place.odb $(SECTOR_SDC) flow/common/cts.tcl flow/common/memory_clock.tcl flow/sector/settings.tcl \
+$(SECTOR_STAMPS)/cts: $(SECTOR)/3_place.odb $(SECTOR_SDC) flow/common/cts.tcl tools/layout.tcl flow/common/memory_clock.tcl flow/sector/settings.tcl \
   flow/common/libs.tcl flow/common/checks.tcl flow/common/reports.tcl $(SECTOR_LIBS_FAST) FORCE
 	$(stamp)
 
@@ -103,7 +103,7 @@ $(SECTOR)/4_cts.odb $(SECTOR)/4_cts.def &: $(SECTOR_STAMPS)/cts
 	cat $(SECTOR)/reports/4_cts.corners.txt
 
 # sector routing, detailed only after a global route without overflow and with timing nearly met
-$(SECTOR_STAMPS)/route: $(SECTOR)/4_cts.odb $(SECTOR_SDC) flow/common/route.tcl flow/sector/settings.tcl \
+$(SECTOR_STAMPS)/route: $(SECTOR)/4_cts.odb $(SECTOR_SDC) flow/common/route.tcl tools/layout.tcl flow/sector/settings.tcl \
   flow/common/libs.tcl flow/common/checks.tcl flow/common/reports.tcl $(SECTOR_LIBS_FAST) FORCE
 	$(stamp)
 
@@ -113,7 +113,7 @@ $(SECTOR)/5_route.odb $(SECTOR)/5_route.def &: $(SECTOR_STAMPS)/route
 	grep -h "GRT-9010\|^route:" $(SECTOR)/logs/5_route.log || true
 
 # sector final database and netlist
-$(SECTOR_STAMPS)/final: $(SECTOR)/5_route.odb $(SECTOR_SDC) flow/common/finish.tcl flow/sector/settings.tcl \
+$(SECTOR_STAMPS)/final: $(SECTOR)/5_route.odb $(SECTOR_SDC) flow/common/finish.tcl tools/layout.tcl flow/sector/settings.tcl \
   flow/common/libs.tcl flow/common/checks.tcl $(SECTOR_LIBS_FAST) FORCE
 	$(stamp)
 

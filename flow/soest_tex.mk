@@ -88,7 +88,7 @@ $(TOP)/3_place.odb $(TOP)/3_place.def $(TOP)/3_place.v &: $(TOP_STAMPS)/place
 	cat $(TOP)/reports/3_place.slack.txt
 
 # top clock tree, with setup and hold repaired at the slow and fast corners
-$(TOP_STAMPS)/cts: $(TOP)/3_place.odb $(TOP_SDC) $(TOP_LIBS_FAST) flow/soest_tex/cts.tcl flow/common/memory_clock.tcl flow/soest_tex/settings.tcl \
+$(TOP_STAMPS)/cts: $(TOP)/3_place.odb $(TOP_SDC) $(TOP_LIBS_FAST) flow/soest_tex/cts.tcl tools/layout.tcl flow/common/memory_clock.tcl flow/soest_tex/settings.tcl \
   flow/soest_tex/reports.tcl flow/common/libs.tcl flow/common/checks.tcl flow/common/reports.tcl FORCE
 	$(stamp)
 
@@ -97,7 +97,7 @@ $(TOP)/4_cts.odb $(TOP)/4_cts.def &: $(TOP_STAMPS)/cts
 	cat $(TOP)/reports/4_cts.corners.txt $(TOP)/reports/4_cts_shift.corners.txt $(TOP)/reports/4_cts.sectors.txt
 
 # top routing, detailed only after a global route without overflow and with timing nearly met
-$(TOP_STAMPS)/route: $(TOP)/4_cts.odb $(TOP_SDC) $(TOP_LIBS_FAST) flow/soest_tex/route.tcl flow/soest_tex/settings.tcl \
+$(TOP_STAMPS)/route: $(TOP)/4_cts.odb $(TOP_SDC) $(TOP_LIBS_FAST) flow/soest_tex/route.tcl tools/layout.tcl flow/soest_tex/settings.tcl \
   flow/soest_tex/reports.tcl flow/common/libs.tcl flow/common/checks.tcl flow/common/reports.tcl FORCE
 	$(stamp)
 
@@ -107,7 +107,7 @@ $(TOP)/5_route.odb $(TOP)/5_route.def &: $(TOP_STAMPS)/route
 	grep -h "GRT-9010\|^route:" $(TOP)/logs/5_route.log || true
 
 # top final database and netlist
-$(TOP_STAMPS)/final: $(TOP)/5_route.odb $(TOP_SDC) $(TOP_LIBS_FAST) flow/soest_tex/finish.tcl flow/soest_tex/settings.tcl \
+$(TOP_STAMPS)/final: $(TOP)/5_route.odb $(TOP_SDC) $(TOP_LIBS_FAST) flow/soest_tex/finish.tcl tools/layout.tcl flow/soest_tex/settings.tcl \
   flow/soest_tex/rc.tcl flow/common/libs.tcl flow/common/checks.tcl FORCE
 	$(stamp)
 

@@ -2,6 +2,7 @@ source flow/$::env(DESIGN)/settings.tcl
 set corners $timing_corners
 source flow/common/libs.tcl
 source flow/common/checks.tcl
+source tools/layout.tcl
 set_thread_count $::env(THREADS)
 
 read_db $::env(RESULTS)/5_route.odb
@@ -17,7 +18,7 @@ global_connect
 check_placement
 check_macros
 check_supplies
-set faults [check_wiring]
+set faults [wiring_faults]
 set antennas [check_antennas -report_file $reports/6_final.antenna.txt]
 drt::check_drc -output_file $reports/6_final.drc.rpt
 set file [open $reports/6_final.drc.rpt]

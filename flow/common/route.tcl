@@ -3,6 +3,7 @@ set corners $timing_corners
 source flow/common/libs.tcl
 source flow/common/checks.tcl
 source flow/common/reports.tcl
+source tools/layout.tcl
 set_thread_count $::env(THREADS)
 
 read_db $::env(RESULTS)/4_cts.odb
@@ -57,9 +58,7 @@ check_placement
 detailed_route -output_drc $reports/5_route.drc.rpt -verbose 1
 
 # repair on extracted wires, where a net that the router took round a crowded place reads its real length
-repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
-  -design_args [list -cap_margin $routed_cap_margin]
+repair_extracted $routed_setup_margin $hold_margin $routed_cap_margin $::env(PLATFORM_DIR)/rcx_patterns.rules
 set antennas [check_antennas -report_file $reports/5_route.antenna.txt]
 puts "route: $antennas antenna violations"
 

@@ -53,10 +53,8 @@ set clock_leaf_buffer sg13g2_buf_4
 set clock_cluster_size 8
 set clock_buffer_distance 500
 set clock_max_slew 0.15
-# a memory's clock leads the registers that take its read data by this much at the slow corner
+# a memory's clock leads the registers that take its read data by this much at every corner
 set memory_clock_lead 0.05
-# no skew on purpose, so that setup repair leaves the tree as built
-set clock_max_skew 0
 # sign-off times the slow corner with 1.12 times the extracted capacitance, which took 0.18 ns off
 # the worst path, so setup repair keeps that much in hand
 set setup_margin 0.2

@@ -5,6 +5,7 @@ source flow/common/checks.tcl
 source flow/common/reports.tcl
 source flow/soest_tex/reports.tcl
 source flow/common/memory_clock.tcl
+source tools/layout.tcl
 set_thread_count $::env(THREADS)
 
 read_db $::env(RESULTS)/3_place.odb
@@ -17,9 +18,8 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # tree, balanced against the sectors' own insertion delay that their models give
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_buffer $clock_leaf_buffer -sink_clustering_size $clock_cluster_size \
-  -distance_between_buffers $clock_buffer_distance -max_slew $clock_max_slew -max_skew $clock_max_skew
+build_clock_tree $clock_buffers $clock_root_buffer $clock_leaf_buffer $clock_cluster_size \
+  $clock_buffer_distance $clock_max_slew
 report_cts -out_file $::env(RESULTS)/reports/4_cts.tree.txt
 
 # port budgets follow the tree, so the constraints are read again

@@ -4,6 +4,7 @@ source flow/common/libs.tcl
 source flow/common/checks.tcl
 source flow/common/reports.tcl
 source flow/soest_tex/reports.tcl
+source tools/layout.tcl
 set_thread_count $::env(THREADS)
 
 read_db $::env(RESULTS)/4_cts.odb
@@ -45,7 +46,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set_net_routing -layers [join $remote_layers -] [get_nets $remote]
+keep_on_layers [join $remote_layers -] [get_nets $remote]
 puts "route: [llength $remote] nets to sector pins on the sides run on the upper layers"
 
 # global route
@@ -158,9 +159,8 @@ check_placement
 detailed_route -output_drc $reports/5_route.drc.rpt -verbose 1
 
 # repair on extracted wires, whose capacitance the estimates read low on long nets
-repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
-  -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
-  -design_args [list -cap_margin $routed_cap_margin]
+repair_extracted $routed_setup_margin $routed_hold_margin $routed_cap_margin \
+  $::env(PLATFORM_DIR)/rcx_patterns.rules
 set antennas [check_antennas -report_file $reports/5_route.antenna.txt]
 puts "route: $antennas antenna violations"
 

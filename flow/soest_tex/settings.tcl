@@ -74,11 +74,12 @@ set clock_cluster_size 8
 # own insertion delay behind them, so the trunk takes long steps to reach them early
 set clock_buffer_distance 1100
 set clock_max_slew 0.15
-set clock_max_skew 0
-# a memory's clock leads the registers that take its read data by this much at the slow corner
+# a memory's clock leads the registers that take its read data by this much at every corner
 set memory_clock_lead 0.05
-# estimates read long nets faster than extraction does, so setup repair keeps 0.2 ns in hand
-set setup_margin 0.2
+# Estimates read long nets faster than extraction does. The clock gate of the match lanes stands high in the
+# tree, so its enable, driven from the merge across the band, has 1.8 ns less than a register path, and
+# extraction read that path 0.12 ns slower than the estimates. Setup repair keeps 0.3 ns in hand.
+set setup_margin 0.3
 # sign-off's spread of wire capacitance about the extracted value at the slow and fast corners
 set capacitance_spread {slow 1.12 typ 1 fast 0.88}
 set hold_margin 0.1
