@@ -25,6 +25,11 @@ proc lead_memory_clocks_once {lead} {
         continue
       }
       set clock_pin [[ord::get_db_block] findITerm $name/${side}_CLK]
+      set own "NULL"
+      set driver [[$clock_pin getNet] getFirstOutput]
+      if {$driver ne "NULL" && [string match memory_clock* [[$driver getInst] getName]]} {
+        set own [$driver getInst]
+      }
       while {1} {
         set gaps {}
         foreach scene [sta::scenes] {
@@ -33,16 +38,26 @@ proc lead_memory_clocks_once {lead} {
           lappend gaps [expr {$capture - $memory}]
         }
         set gap [tcl::mathfunc::min {*}$gaps]
-        set driver [[$clock_pin getNet] getFirstOutput]
+        set input [expr {$own eq "NULL" ? $clock_pin : [$own findITerm A]}]
+        set driver [[$input getNet] getFirstOutput]
         if {$gap >= $lead || $driver eq "NULL" ||
             ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
           break
         }
+        # the memory takes its own buffer beside the driver of the net above, so that this net carries no
+        # long wire to the memory and the registers below it keep their arrival
         set upper [[[$driver getInst] findITerm A] getNet]
-        puts [format "memory clock: %s/%s_CLK leads its capture by %.3f ns, moved from %s to %s" $name $side \
-          $gap [[$clock_pin getNet] getName] [$upper getName]]
-        $clock_pin disconnect
-        $clock_pin connect $upper
+        lassign [[$driver getInst] getLocation] x y
+        if {$own eq "NULL"} {
+          set own [[ord::get_db_block] findInst [get_full_name [insert_buffer -buffer_cell $::memory_clock_buffer \
+            -load_pins [get_pins $name/${side}_CLK] -buffer_name memory_clock -net_name memory_clock]]]
+        }
+        puts [format "memory clock: %s/%s_CLK leads its capture by %.3f ns, its buffer moved from %s to %s" $name \
+          $side $gap [[[$own findITerm A] getNet] getName] [$upper getName]]
+        [$own findITerm A] disconnect
+        [$own findITerm A] connect $upper
+        $own setLocation $x $y
+        $own setPlacementStatus PLACED
         estimate_parasitics -placement
         incr moves
       }

@@ -55,6 +55,7 @@ set clock_buffer_distance 500
 set clock_max_slew 0.15
 # a memory's clock leads the registers that take its read data by this much at every corner
 set memory_clock_lead 0.05
+set memory_clock_buffer sg13g2_buf_8
 # sign-off times the slow corner with 1.12 times the extracted capacitance, which took 0.18 ns off
 # the worst path, so setup repair keeps that much in hand
 set setup_margin 0.2

@@ -76,6 +76,7 @@ set clock_buffer_distance 1100
 set clock_max_slew 0.15
 # a memory's clock leads the registers that take its read data by this much at every corner
 set memory_clock_lead 0.05
+set memory_clock_buffer sg13g2_buf_8
 # Estimates read long nets faster than extraction does. The clock gate of the match lanes stands high in the
 # tree, so its enable, driven from the merge across the band, has 1.8 ns less than a register path, and
 # extraction read that path 0.12 ns slower than the estimates. Setup repair keeps 0.3 ns in hand.
