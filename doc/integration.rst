@@ -467,14 +467,14 @@ analysis, as ``flow/soest_tex/settings.tcl`` and the ``[power]`` sources of
      - VDD (x, y)
      - VSS (x, y)
    * - north, west
-     - 598.94, 2187.94
-     - 598.94, 2174.94
+     - 598.94, 2184.16
+     - 598.94, 2171.16
    * - north, middle
-     - 1717.14, 2187.94
-     - 1717.14, 2174.94
+     - 1717.14, 2184.16
+     - 1717.14, 2171.16
    * - north, east
-     - 2835.34, 2187.94
-     - 2835.34, 2174.94
+     - 2835.34, 2184.16
+     - 2835.34, 2171.16
    * - south, partitions 0 and 1
      - 1089.12, 19.58
      - 1089.12, 32.58

@@ -9,6 +9,14 @@ proc lead_memory_clocks {lead} {
   }
 }
 
+proc net_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    incr loads [$iterm isInputSignal]
+  }
+  return $loads
+}
+
 proc lead_memory_clocks_once {lead} {
   set moves 0
   foreach macro [get_cells -hierarchical -filter {ref_name =~ RM_IHPSG13_*}] {
@@ -44,9 +52,20 @@ proc lead_memory_clocks_once {lead} {
             ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
           break
         }
-        # the memory takes its own buffer beside the driver of the net above, so that this net carries no
-        # long wire to the memory and the registers below it keep their arrival
+        # a net that already drives as many loads as the fanout limit allows is passed for the one above it
         set upper [[[$driver getInst] findITerm A] getNet]
+        while {[net_loads $upper] >= $::clock_cluster_size} {
+          set driver [$upper getFirstOutput]
+          if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+            break
+          }
+          set upper [[[$driver getInst] findITerm A] getNet]
+        }
+        if {[net_loads $upper] >= $::clock_cluster_size} {
+          break
+        }
+        # the memory takes its own buffer beside the net's load that it passes, so that the net carries no
+        # long wire to the memory and the registers below it keep their arrival
         lassign [[$driver getInst] getLocation] x y
         if {$own eq "NULL"} {
           set own [[ord::get_db_block] findInst [get_full_name [insert_buffer -buffer_cell $::memory_clock_buffer \

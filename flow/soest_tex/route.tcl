@@ -22,6 +22,9 @@ set block [ord::get_db_block]
 # Sector inputs on the sides, beside the channels and margins, have no row near them for a diode, so their
 # nets run on the two upper signal layers, which join the diode in the band before they are etched, and
 # drop to the pin in a short stack. Inputs on the south edge have the port channel's rows beside them.
+# A net that reaches the inputs of several sectors (the configuration broadcast) runs along their north
+# edges for millimetres, and on Metal3 sign-off's antenna check counts the sector's gate against it, so
+# such nets take the upper layers too.
 set sector_y1 [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
   expr {[[$inst getMaster] getName] eq $sector_master ? [[$inst getBBox] yMax] : "Inf"}
 }]]
@@ -32,6 +35,7 @@ set channel_row_y [tcl::mathfunc::max {*}[lmap row [$block getRows] {
   expr {[[$row getBBox] yMax] < $sector_y1 ? [[$row getBBox] yMin] : 0}
 }]]
 set remote {}
+set sector_inputs [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sector_master} {
     continue
@@ -39,15 +43,24 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    set side [expr {[[$iterm getBBox] yMin] > [$box yMin] && [[$iterm getBBox] yMax] < [$box yMax]}]
-    if {$net ne "NULL" && [$iterm isInputSignal] && [$iterm getSigType] eq "SIGNAL" &&
-        ![llength [$net getBTerms]] && $side} {
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$iterm getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+      continue
+    }
+    dict incr sector_inputs [$net getName]
+    if {[[$iterm getBBox] yMin] > [$box yMin] && [[$iterm getBBox] yMax] < [$box yMax]} {
       lappend remote [$net getName]
     }
   }
 }
+set sides [llength $remote]
+dict for {name count} $sector_inputs {
+  if {$count > 1} {
+    lappend remote $name
+  }
+}
+set remote [lsort -unique $remote]
 keep_on_layers [join $remote_layers -] [get_nets $remote]
-puts "route: [llength $remote] nets to sector pins on the sides run on the upper layers"
+puts "route: [llength $remote] nets to sector pins run on the upper layers, $sides of them to pins on the sides"
 
 # global route
 foreach {layer adjustment} $layer_adjustments {

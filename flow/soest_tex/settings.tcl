@@ -43,11 +43,11 @@ set macro_strap_pitch 20.0
 # feed taps on the ring's TopMetal2 sides, x and y in microns: three on the north side at a sixth, a half and
 # five sixths of its length west of the keep-out, three on the south side in the middle of the channels
 set power_taps_vdd {
-  {TopMetal2 598.94 2187.94} {TopMetal2 1717.14 2187.94} {TopMetal2 2835.34 2187.94}
+  {TopMetal2 598.94 2184.16} {TopMetal2 1717.14 2184.16} {TopMetal2 2835.34 2184.16}
   {TopMetal2 1089.12 19.58} {TopMetal2 2153.28 19.58} {TopMetal2 3217.44 19.58}
 }
 set power_taps_vss {
-  {TopMetal2 598.94 2174.94} {TopMetal2 1717.14 2174.94} {TopMetal2 2835.34 2174.94}
+  {TopMetal2 598.94 2171.16} {TopMetal2 1717.14 2171.16} {TopMetal2 2835.34 2171.16}
   {TopMetal2 1089.12 32.58} {TopMetal2 2153.28 32.58} {TopMetal2 3217.44 32.58}
 }
 
