@@ -227,3 +227,37 @@ tests, and the run that shows the result.
        bist-phases``) and at ten in Verilator, and its refusal of the track
        receiver without the L5 fix (``make bist-phases-selftest``), run
        ``release-1.0.1``
+   * - L9
+     - The clock trees of release 1.0.1 were the tree builder's stock
+       output: a repeater every 151 um, ``sg13g2_buf_2`` in long chains
+       and every shallower branch padded to the deepest. A partition
+       reached its registers through 25 levels at 3.43 ns, the top level
+       held its own registers back to 4.68 ns through 38 levels, and the
+       trees took 23.3 of the 84.96 mW that sign-off counts.
+     - major
+     - trees laid out by the plan in the implementation notes: no
+       ``sg13g2_buf_2``, 500 um and 1,100 um steps, a buffer behind each
+       gate, ``sg13g2_buf_4`` leaves, a 0.15 ns slew aim, no skew on purpose
+     - ``make clock-tree`` and its targets, runs ``clock-trees`` and
+       ``release-1.1``
+   * - L10
+     - An SRAM clock moved up its tree to lead its capture registers hung
+       its long wire on a net above a whole branch. At the top this raised
+       the register skew from 0.164 to 0.417 ns before routing.
+     - minor
+     - the SRAM takes a buffer of its own, whose input moves up the tree
+     - the memory clock check of each tree stage, ``make clock-tree``,
+       run ``clock-trees``
+   * - L11
+     - With the new trees both levels lost setup below release 1.0.1: the
+       partition's claim loop has a net that the router leads round the v
+       bank (0.22 pF from a ``sg13g2_nand2_2``), and the top's match-lane
+       gate, high in the tree, takes its enable from across the band 1.8 ns
+       before the registers' clock. The repairs met their margins on
+       estimates that sign-off's extraction reads slower.
+     - major
+     - the partition's repair on extracted wires keeps 0.45 ns in hand,
+       the top's setup repair 0.3 ns before routing and its hold repair
+       0.13 ns after it
+     - sign-off's slack check at both levels, runs ``clock-trees`` and
+       ``release-1.1``

@@ -74,20 +74,140 @@ hold check.
 Clock trees
 ~~~~~~~~~~~
 
-Each level builds its ``clk`` tree from ``sg13g2_buf_2`` to
-``sg13g2_buf_16``, and the registers hang below 150 clock gates in a
-partition and 381 at the top level. A partition's port reaches its registers
-through 20 to 25 buffer levels. The top level reaches the four partitions'
-clock pins through nine levels, at 1.28 to 1.36 ns at the slow corner, and
-holds its own registers back to about 4.7 ns, through up to 38 levels, so
-that they meet the partitions' registers, whose own tree adds 3.3 to 3.5 ns
-behind the pin. The SRAMs' clocks lead the mean register by 0.06 to 0.14 ns.
-The figures below are those of ``make clock-tree`` in run ``release-1.0.1``,
-on each corner's extraction, in ns as minimum / mean / maximum.
+The registers of both levels hang below clock gates at up to three levels
+(partition or lanes gate, unit gate, register-group gate), 150 gates in a
+partition and 381 on the top level's ``clk``. Under the workload most gates
+are rarely open: in the partition 3,048 of the 4,021 gated clock pins lie
+behind gates that are open in fewer than 5% of the cycles, and at the top
+9,677 of 10,537. The partition gate is open in 67% of the cycles. The tree's
+power is therefore set by the nets that switch in every cycle or at the
+partition gate's rate, the clock pins of the gates and the buffers that
+drive them, and the gates themselves. The trees are laid out to keep those
+nets few and short and to reach every register through as few stages as the
+gate levels allow.
 
 .. list-table::
    :header-rows: 1
-   :widths: 11 8 22 22 20 8 9
+   :widths: 22 39 39
+
+   * - item
+     - ``sector``
+     - ``soest_tex``
+   * - clock entry
+     - ``clk`` pin on the north edge at x = 883.7 um, beside the geometry
+       table
+     - ``clk`` pin on the north edge, in the 100 um span at the centre
+   * - trunk
+     - a balanced tree from the pin, joined in clusters of up to eight,
+       with a repeater at most every 500 um
+     - a balanced tree from the pin to the band and to the four partition
+       clock pins, with a repeater at most every 1,100 um
+   * - cells
+     - ``sg13g2_buf_8`` and ``sg13g2_buf_16`` on the trunk,
+       ``sg13g2_buf_4`` on short branches and at the leaves; no
+       ``sg13g2_buf_2`` or ``sg13g2_buf_1``
+     - the same
+   * - layers and rule
+     - Metal2 to Metal5; the upper half of the levels (10 nets) with twice
+       the minimum spacing (0.56 um on Metal2 and Metal4, 0.44 um on Metal3
+       and Metal5), no shield
+     - Metal2 to Metal5; 1,096 nets with the same double spacing, no shield
+   * - clock gates
+     - at the centre of their registers and child gates, a ``sg13g2_buf_8``
+       behind each
+     - the same
+   * - leaves
+     - up to eight clock pins on a ``sg13g2_buf_4``, more leaves where a
+       group spreads, slew aim 0.15 ns at the slow corner
+     - the same
+   * - ungated registers
+     - 57, on leaves of the root net
+     - 309, on leaves of the root net
+   * - SRAM clocks
+     - each led by 0.05 ns at every corner over the registers that take its
+       read data, through a buffer of its own
+     - the same
+   * - aim
+     - 2.4 mW, 12 levels, 1.8 ns mean insertion, 0.20 ns skew
+     - 4.1 mW, 16 levels, 3.0 ns mean insertion, 0.30 ns skew, the mean
+       register within 0.15 ns of the partitions' registers
+
+Each level builds its tree in the clock tree stage (``flow/common/cts.tcl``
+and ``flow/soest_tex/cts.tcl``) with the settings of its
+``flow/<level>/settings.tcl``. The tree builder builds the clusters, the
+trunk and the subtree of each gate, places the gates and balances the
+branches, including those behind gates, against each other. The plan gives
+it the cells, the repeater distance and the slew aim, and asks for no skew
+on purpose, so that the timing repairs after it keep the tree as built.
+
+A clock gate (``sg13g2_slgcp_1``) drives weakly, so each is followed by one
+``sg13g2_buf_8``, whose 8.6 fF is all that the gate sees. Leaves are
+``sg13g2_buf_4``: the Liberty's fanout limit of 8, which binds clock nets
+too, sets the cluster size, and the slew aim adds leaves where a group
+spreads. With the slew aim of 0.15 ns at the slow corner, sign-off reads at
+most 81 ps at a register's clock pin at the typical corner, inside its
+150 ps. The long steps keep repeaters few: 48 buffers of the partition's
+tree drive a single load (327 in release 1.0.1) and 142 of the top's (349).
+The tree builder's own double spacing on the upper levels cuts their
+coupling, and the router has no shield.
+
+The gates stand at the centre of their loads (median 9 um from it in the
+partition, 8 um at the top). Gates open in fewer than 20% of the cycles were
+also tried at a common point beside their parent gate, so that the nets
+switched at the parent's rate would be short. That saved 3% of the tree's
+power and delayed the registers by 0.5 ns, so the gates stay at their loads.
+No two gates share an enable, so none is merged. No gate is copied either:
+the leaves already reach a spread group, and a copy would add a gate clock
+pin to the nets switched at the parent's rate.
+
+The top level's tree reaches the partitions' clock pins early by the
+partitions' own insertion, which their timing models state, and balances
+its registers against the partitions' registers behind those pins. An SRAM
+clocked after the registers that take its read data gets a buffer of its
+own, whose input moves up the tree, a level at a time, until the SRAM leads
+them by 0.05 ns at every corner. The SRAM's wire then hangs on that buffer
+alone, and the branch above keeps its arrival.
+
+The floor of each tree is taken from the release 1.0.1 layouts, at the
+typical corner with the workload's gate activity (the extraction of each
+final layout, 1.2 V, 136 MHz):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - load
+     - ``sector``
+     - ``soest_tex``
+   * - register and SRAM clock pins, at their gates' activity
+     - 1.38 pF, 0.27 mW
+     - 1.59 pF, 0.31 mW
+   * - leaf wires, at their gates' activity
+     - 1.23 pF, 0.24 mW
+     - 1.52 pF, 0.30 mW
+   * - nets above the gates, switched in every cycle
+     - 1.54 pF, 0.30 mW
+     - 9.26 pF, 1.81 mW
+   * - the same clock pins and leaf wires, every gate open
+     - 22.3 pF, 4.38 mW
+     - 54.9 pF, 10.76 mW
+
+These loads come to 0.81 mW in a partition and 2.42 mW at the top. On top
+of them come the cells: at least 510 leaf drivers in a partition and 1,357
+at the top (eight pins each), the 150 and 381 gates, which switch at their
+parent's rate, and the nets between the levels of gates. The targets leave
+1.6 mW in a partition and 1.7 mW at the top for these. The top level's nets
+above its gates reach 157 gates and 309 registers across the 4.3 mm band and
+the four partition pins, and their shortest tree is about 31 mm of wire, or
+1.5 mW, so the top's trunk is its largest single share.
+
+The trees of the final layouts, by ``make clock-tree`` in run
+``release-1.1`` on each corner's extraction, in ns as minimum / mean /
+maximum:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 8 22 22 20 8
 
    * - level
      - corner
@@ -95,59 +215,52 @@ on each corner's extraction, in ns as minimum / mean / maximum.
      - SRAM clock pins
      - partition clock pins
      - skew
-     - in a gate's group
    * - sector
      - slow
-     - 3.331 / 3.432 / 3.520
-     - 3.261 / 3.295 / 3.335
+     - 1.772 / 1.837 / 1.953
+     - 1.401 / 1.550 / 1.606
      -
-     - 0.189
-     - 0.192
+     - 0.181
    * - sector
      - typical
-     - 2.053 / 2.141 / 2.211
-     - 2.015 / 2.047 / 2.071
+     - 1.107 / 1.152 / 1.236
+     - 0.893 / 0.979 / 1.016
      -
-     - 0.158
-     - 0.113
+     - 0.129
    * - sector
      - fast
-     - 1.362 / 1.420 / 1.471
-     - 1.338 / 1.360 / 1.375
+     - 0.728 / 0.763 / 0.830
+     - 0.601 / 0.655 / 0.680
      -
-     - 0.109
-     - 0.069
+     - 0.102
    * - soest_tex
      - slow
-     - 4.500 / 4.677 / 4.960
-     - 4.469 / 4.551 / 4.634
-     - 1.284 / 1.314 / 1.359
-     - 0.460
-     - 0.249
+     - 2.721 / 2.880 / 3.096
+     - 2.581 / 2.672 / 2.764
+     - 0.906 / 0.996 / 1.095
+     - 0.375
    * - soest_tex
      - typical
-     - 2.829 / 2.958 / 3.092
-     - 2.809 / 2.851 / 2.893
-     - 0.815 / 0.839 / 0.858
-     - 0.263
-     - 0.144
+     - 1.728 / 1.864 / 1.976
+     - 1.647 / 1.704 / 1.760
+     - 0.587 / 0.652 / 0.747
+     - 0.248
    * - soest_tex
      - fast
-     - 1.920 / 2.017 / 2.082
-     - 1.916 / 1.940 / 1.964
-     - 0.559 / 0.578 / 0.598
-     - 0.162
-     - 0.096
+     - 1.163 / 1.286 / 1.386
+     - 1.124 / 1.159 / 1.195
+     - 0.407 / 0.452 / 0.540
+     - 0.223
 
-Skew is over all register clock pins of the level. The largest skew within
-one gate's group is at every corner that of the pins with no gate above them
-(57 in a partition, 309 at the top level). ``trk_clk`` reaches its 544
-registers at 0.888 to 0.939 ns and ``jtag_tck`` its 83 at 0.881 to 0.904 ns
-at the slow corner.
+Skew is over all register clock pins of the level. The partitions'
+registers sit at 0.996 + 1.837 = 2.833 ns as the top sees them, 0.047 ns
+before the top level's own. ``trk_clk`` reaches its 544 registers at 0.875
+to 0.932 ns and ``jtag_tck`` its 83 at 0.835 to 0.888 ns at the slow
+corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 10 10 8 18 10 32
+   :widths: 12 10 10 8 18 12 30
 
    * - level
      - clock
@@ -158,39 +271,44 @@ at the slow corner.
      - power at typical (share of the level)
    * - sector
      - ``clk``
-     - 1,293
+     - 1,084
      - 150
-     - 7.05% of 20,462
-     - 20 to 25
-     - 4.020 mW (24.8% of 16.199 mW)
+     - 6.07% of 20,341
+     - 6 to 11
+     - 2.745 mW (18.3% of 14.983 mW)
    * - soest_tex
      - ``clk``
-     - 2,728
+     - 2,726
      - 381
-     - 3.85% of 80,722
-     - 9 to 38
-     - 6.979 mW (8.2% of 84.957 mW)
+     - 3.73% of 83,286
+     - 4 to 16
+     - 5.483 mW (7.0% of 78.577 mW)
    * - soest_tex
      - ``trk_clk``
-     - 109
+     - 139
      - 8
-     - 0.14%
-     - 5
-     - 0.218 mW (0.3%)
+     - 0.18%
+     - 5 to 6
+     - 0.184 mW (0.2%)
    * - soest_tex
      - ``jtag_tck``
-     - 21 and an inverter
+     - 30 and an inverter
      - 1
-     - 0.03%
-     - 5 to 7
-     - 0.035 mW (0.04%)
+     - 0.04%
+     - 4 to 6
+     - 0.028 mW (0.04%)
 
-Power is summed from sign-off's table of instances under the workload, and
-each tree's total equals sign-off's own clock group at each level. A tree's
-power holds its wires, while the clock pins' internal power stays with the
-registers and SRAMs. The top level's figure of 84.957 mW counts each
-partition with the 16.199 mW of its own run, so the top level's trees and
-the four partitions' together take 23.3 of the 84.96 mW, 27%.
+No tree uses a ``sg13g2_buf_2``. Power is summed from sign-off's table of
+instances under the workload, and each level's trees equal sign-off's own
+clock group. A tree's power holds its wires, while the clock pins' internal
+power stays with the registers and SRAMs. The top level's trees and the four
+partitions' take 16.7 mW. ``make clock-tree`` judges the figures against the
+targets of ``flow/clock_targets.tsv``. Five are met (the partition's levels
+and skew, the top level's levels, insertion and offset) and five missed:
+tree power (2.745 against 2.40 mW in a partition, 5.483 against 4.10 mW at
+the top, 16.7 against 14.0 mW for all trees), the partition's insertion
+(1.837 against 1.80 ns) and the top level's skew (0.375 against 0.30 ns).
+``runs/clock-trees.rst`` gives the trials and what limits each.
 
 Port budgets
 ------------
