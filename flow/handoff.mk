@@ -126,6 +126,18 @@ handoff_timing = TIMING_LEVEL=$1 TIMING_MODE=$2 TIMING_CORNERS="$(or $7,$(HANDOF
   TIMING_NETLISTS="$(HANDOFF_NETLISTS_$1)" TIMING_TOP=$(HANDOFF_TOP_$1) TIMING_SOURCE=$3 TIMING_SDC=$4 \
   TIMING_OUT=$5 $6 $(call layout,scripts/handoff_timing.tcl,$(basename $5).log)
 
+# Each level is timed one corner a session, as sign-off times it: with the new clock trees, the top level's
+# fast-corner hold read 40 ps low with all three corners loaded. The constraints are written in each session
+# and read back in a session of the same corner.
+# $(call handoff_level_corner,level,mode,corner,constraints)
+handoff_level_corner = $(call handoff_timing,$1,$2,flow,$4,$(HANDOFF_TIMING)/$1_$2_$3.tsv,$\
+  $(call handoff_outputs,$1,$2),$3) && $(call handoff_timing,$1,$2,written,$(HANDOFF)/sdc/$1_$2.sdc,$\
+  $(HANDOFF_WRITTEN_TIMING)/$1_$2_$3.tsv,,$3)
+handoff_level_join = cat $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TIMING)/$1_$2_$(corner).tsv) \
+  > $(HANDOFF_TIMING)/$1_$2.tsv && cat $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WRITTEN_TIMING)/$1_$2_$(corner).tsv) \
+  > $(HANDOFF_WRITTEN_TIMING)/$1_$2.tsv && sort -u $(foreach corner,$(HANDOFF_CORNERS),$\
+  $(HANDOFF_WRITTEN_TIMING)/$1_$2_$(corner).unconstrained) > $(HANDOFF_WRITTEN_TIMING)/$1_$2.unconstrained
+
 $(call handoff_stamps,sector): $(HANDOFF_STAMPS)/timing_sector_%: $(HANDOFF_NETLISTS_sector) \
   $(call handoff_spef,sector) $(call handoff_all_libs,sector) $(SECTOR_SDC) scripts/handoff_timing.tcl FORCE
 	$(stamp)
@@ -133,9 +145,10 @@ $(call handoff_stamps,sector): $(HANDOFF_STAMPS)/timing_sector_%: $(HANDOFF_NETL
 $(HANDOFF_TIMING)/sector_%.tsv $(HANDOFF_WRITTEN_TIMING)/sector_%.tsv $(HANDOFF_WRITTEN_TIMING)/sector_%.unconstrained \
   $(HANDOFF)/sdc/sector_%.sdc $(call handoff_reports,sector,%) &: $(HANDOFF_STAMPS)/timing_sector_%
 	mkdir -p $(HANDOFF_TIMING) $(HANDOFF_WRITTEN_TIMING) $(HANDOFF)/timing $(HANDOFF)/sdc
-	$(call handoff_timing,sector,$*,flow,$(SECTOR_SDC),$(HANDOFF_TIMING)/sector_$*.tsv,$\
-	  $(call handoff_outputs,sector,$*))
-	$(call handoff_timing,sector,$*,written,$(HANDOFF)/sdc/sector_$*.sdc,$(HANDOFF_WRITTEN_TIMING)/sector_$*.tsv)
+	$(call handoff_level_corner,sector,$*,slow,$(SECTOR_SDC))
+	$(call handoff_level_corner,sector,$*,typ,$(SECTOR_SDC))
+	$(call handoff_level_corner,sector,$*,fast,$(SECTOR_SDC))
+	$(call handoff_level_join,sector,$*)
 
 $(call handoff_stamps,soest_tex): $(HANDOFF_STAMPS)/timing_soest_tex_%: $(HANDOFF_NETLISTS_soest_tex) \
   $(call handoff_spef,soest_tex) $(call handoff_all_libs,soest_tex) $(TOP_SDC) scripts/handoff_timing.tcl FORCE
@@ -145,10 +158,10 @@ $(HANDOFF_TIMING)/soest_tex_%.tsv $(HANDOFF_WRITTEN_TIMING)/soest_tex_%.tsv \
   $(HANDOFF_WRITTEN_TIMING)/soest_tex_%.unconstrained $(HANDOFF)/sdc/soest_tex_%.sdc \
   $(call handoff_reports,soest_tex,%) &: $(HANDOFF_STAMPS)/timing_soest_tex_%
 	mkdir -p $(HANDOFF_TIMING) $(HANDOFF_WRITTEN_TIMING) $(HANDOFF)/timing $(HANDOFF)/sdc
-	$(call handoff_timing,soest_tex,$*,flow,$(TOP_SDC),$(HANDOFF_TIMING)/soest_tex_$*.tsv,$\
-	  $(call handoff_outputs,soest_tex,$*))
-	$(call handoff_timing,soest_tex,$*,written,$(HANDOFF)/sdc/soest_tex_$*.sdc,$\
-	  $(HANDOFF_WRITTEN_TIMING)/soest_tex_$*.tsv)
+	$(call handoff_level_corner,soest_tex,$*,slow,$(TOP_SDC))
+	$(call handoff_level_corner,soest_tex,$*,typ,$(TOP_SDC))
+	$(call handoff_level_corner,soest_tex,$*,fast,$(TOP_SDC))
+	$(call handoff_level_join,soest_tex,$*)
 
 $(call handoff_stamps,flat): $(HANDOFF_STAMPS)/timing_flat_%: $(HANDOFF_NETLISTS_flat) $(call handoff_spef,soest_tex) \
   $(call handoff_spef,sector) $(call handoff_all_libs,flat) $(TOP_SDC) scripts/handoff_timing.tcl FORCE
