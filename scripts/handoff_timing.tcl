@@ -12,6 +12,9 @@ foreach netlist $::env(TIMING_NETLISTS) {
   read_verilog $netlist
 }
 link_design $::env(TIMING_TOP)
+# the timer notes that the sector models see tied and shared inputs (sector_id, masked, cfg_*), as intended
+suppress_message STA 3792
+suppress_message STA 3793
 
 # parasitics before the constraints, as in sign-off, since the port budgets count from the clock arrival
 foreach corner $corners {
