@@ -69,8 +69,11 @@ model and layer resistances that sign-off uses, at 1.12 times the extracted
 capacitance at the slow corner, 1.0 at typical and 0.88 at the fast corner.
 The timing reports lie within 10 ps of sign-off's in every mode and corner,
 on the same worst endpoints (``make handoff`` checks this against the last
-sign-off run). The flat reports are timed one corner a session, with the
-extraction read before the constraints, as sign-off times. With several
+sign-off run). On the top of release 1.1 this holds but for the worst hold at
+the fast corner, which the hand-off reads at 0.087 ns on an output port and
+sign-off at 0.122 ns inside the match lanes (``runs/release-1.1.rst``).
+Every level is timed one corner a session, with the extraction read before
+the constraints, as sign-off times. With several
 corners loaded, the port budgets would count from a reference register
 chosen across all of them. At the slow and fast corners their worst setup
 and hold slack must lie within 2 ps of the project's flat check (``make
@@ -289,7 +292,7 @@ taken outside on the next rising one. The budgets assume that an
 ``sg13g2_buf_4`` drives each clock input, an ``sg13g2_buf_2`` each other
 input, and that each output carries 20 fF. Every switching port meets a
 buffer inside the block, and repair never hangs a load on a port net ahead
-of its buffer (run ``release-1.0.1``).
+of its buffer (run ``release-1.1``).
 
 Clocks and resets
 -----------------
@@ -393,7 +396,7 @@ end flops of the delivered netlist are in ``scan/soest_tex_chains.csv``.
      - about 540
 
 All 21 chains were flushed through the final netlist in 5,507 cycles (run
-``release-1.0.1``).
+``release-1.1``).
 
 Memory BIST is requested by loading ``MBIST_CTRL`` (0100) and writing 1 in
 Update-DR, and withdrawn by writing 0. ``MBIST_STAT`` (0101) reports whether
@@ -486,8 +489,8 @@ analysis, as ``flow/soest_tex/settings.tcl`` and the ``[power]`` sources of
      - 3217.44, 32.58
 
 With ideal sources at these taps the static drop at 1.25 times full power is
-1.290% on VDD (1.142% in the top level, 0.148% in a partition) and 1.223% on
-VSS, against the specification's 2% (run ``release-1.0.1``).
+1.209% on VDD (1.083% in the top level, 0.126% in a partition) and 1.153% on
+VSS, against the specification's 2% (run ``release-1.1``).
 
 Keep-out
 --------
@@ -519,14 +522,17 @@ them.
 The diodes of the partitions' south pins stand in the port channel's rows.
 Inputs on a partition's east and west sides have no row near them, so their
 nets are routed on Metal5 and TopMetal1, with the diode in the band, and
-drop to the pin in a short stack. The router's own antenna repair follows on
-the global routes with a 20% ratio margin. The sign-off antenna check, by
-the technology LEF's rules, passes at both levels (run ``release-1.0.1``).
-The kit's antenna deck, read strictly on the final GDS of the top, finds no
-net at its limit of 200 (run ``release-1.0.1``). On the top of release 1.0
-the worst ratio lay between 195 and 200, on 17 cells, one of them near a
-partition edge (run ``closure``); the ratios of the new top were not
-banded.
+drop to the pin in a short stack. Nets that reach the inputs of several
+partitions (the configuration broadcast) are routed the same way, because
+along the partitions' north edges their Metal3 would count against a
+partition's gate in the sign-off antenna check. The router's own antenna
+repair follows on the global routes with a 20% ratio margin. The sign-off
+antenna check, by the technology LEF's rules, passes at both levels (run
+``release-1.1``). The kit's antenna deck, read strictly on the final GDS of
+each level, finds no net at its limit of 200 (run ``release-1.1``). On the
+top of release 1.0 the worst ratio lay between 195 and 200, on 17 cells, one
+of them near a partition edge (run ``closure``); the ratios of later tops
+were not banded.
 
 Left to the chip
 ----------------
@@ -547,10 +553,10 @@ Left to the chip
        a driver joined only through a higher metal.
    * - static drop
      - The chip analyses its own grid with the block's current drawn at the
-       six taps a rail. The block's full-load power is 126.42 mW at the
-       typical corner (112.74 mW cells, 13.68 mW SRAMs), about 105 mA at
+       six taps a rail. The block's full-load power is 118.44 mW at the
+       typical corner (104.76 mW cells, 13.68 mW SRAMs), about 99 mA at
        1.2 V, with every event at the trigger interval (run
-       ``release-1.0.1``). The block's own drop analysis draws 1.25 times
+       ``release-1.1``). The block's own drop analysis draws 1.25 times
        that power.
    * - pad ring
      - The block has no pads. The chip provides the pads and drivers of
@@ -569,12 +575,13 @@ Not checked at block level
      - state
    * - metal density
      - The sign-off DRC notes that density was not checked (run
-       ``release-1.0.1``).
+       ``release-1.1``).
    * - the kit's extra DRC rules
      - Left out of the release run, as the sign-off command does above
-       10,000 cells. They ran once on the partition's layout with no marker
-       (run ``record-1.0.1``, as in ``closure``) and on the top's, which
-       passed (``runs/release-1.0.1.rst``).
+       10,000 cells. They ran by hand on the partition's final layout with
+       no marker (``runs/release-1.1.rst``). On the top of release 1.1 they
+       were not run to the end; on the top of release 1.0.1 they passed
+       (``runs/release-1.0.1.rst``).
    * - antennas across the partition edge
      - The sign-off antenna check reads the partition as its abstract. The
        kit's deck read strictly on the merged GDS was run once by hand on
@@ -590,11 +597,10 @@ Not checked at block level
      - Sign-off times the top level with the partition's models as given,
        so its slack leaves out the paths inside the partitions. Flat
        timing across both levels is the project's own check, and passes in
-       every mode and corner (``func`` setup +0.195 ns; hold +0.030 ns in
-       run ``release-1.0.1``, with both corners in one session, and
-       +0.050 ns one corner a session on the same layouts). ``make
-       handoff`` compares each level's models with the block they stand
-       for, not with flat timing. The models carry no arc for the three
+       every mode and corner (``func`` setup +0.388 ns, hold +0.106 ns,
+       one corner a session, run ``release-1.1``). ``make handoff``
+       compares each level's models with the block they stand for, and
+       its own flat timing with the flat check, within 2 ps. The models carry no arc for the three
        resets.
    * - strip input budget
      - Hold repair at the top can add delay cells to a strip input beyond
@@ -606,6 +612,6 @@ Not checked at block level
        its own. Its paths are those of ``func``, apart from the reset
        bypass.
    * - top-level equivalence to the RTL
-     - The sign-off rtl check compares 310 of 35,500 points (the track
+     - The sign-off rtl check compares 309 of 35,500 points (the track
        store's write data) by 20,000 random cycles rather than by proof
-       (run ``release-1.0.1``).
+       (run ``record-1.1``).

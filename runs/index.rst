@@ -200,6 +200,56 @@ estimated from placement. Area is the cells' and macros' area over the core.
      - 0
      - 0 (main rules)
      - 1,680,576 (top level's own)
+   * - clock-trees
+     - both
+     - 70d0dc5 to 8a600f9
+     - trees laid out by plan, routed in the development build
+     - +0.388, +0.454 (extracted)
+     - 0.000
+     - +0.106, +0.109
+     - 0
+     - 0
+     -
+   * - record-1.1
+     - sector
+     - 8a600f9
+     - clean build, signed off, figures recorded
+     - +0.388
+     - 0.000
+     - +0.106
+     - 0
+     - 0 (main and extra rules)
+     - 726,709
+   * - record-1.1
+     - soest_tex
+     - 8a600f9
+     - clean build, signed off, figures recorded
+     - +0.445
+     - 0.000
+     - +0.122
+     - 0
+     - 0 (main rules)
+     - 1,673,827 (top level's own)
+   * - release-1.1
+     - sector
+     - 11c5cad
+     - clean build, release bars, signed off
+     - +0.388
+     - 0.000
+     - +0.106
+     - 0
+     - 0 (main rules)
+     - 726,709
+   * - release-1.1
+     - soest_tex
+     - 11c5cad
+     - clean build, release bars, signed off
+     - +0.445
+     - 0.000
+     - +0.122
+     - 0
+     - 0 (main rules)
+     - 1,673,827 (top level's own)
 
 Records
 -------
@@ -219,3 +269,5 @@ Records
    release-1.0
    extraction
    release-1.0.1
+   clock-trees
+   release-1.1
