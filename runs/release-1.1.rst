@@ -136,7 +136,7 @@ unconstrained endpoints. ``make handoff`` at 7d39d99 on the release build
 its flat timing lies within 2 ps of the flat check in all 12 items. The
 hand-off's worst hold path is not sign-off's: it ends at the output
 ``strip0_v_ready``, whose budget counts from the reference register that the
-constraints' mean-arrival helper chose in that session,
+constraints' mean-arrival procedure chose in that session,
 ``u_track_match.cand_layer[1]`` at 1.353 ns, while the top's registers
 arrive at 1.286 ns on average at the fast corner. Sign-off's worst hold is a
 path inside the match lanes at 0.122 ns. Why the two sessions take different
