@@ -127,6 +127,8 @@ $(SECTOR)/6_final.odb $(SECTOR)/6_final.def $(SECTOR)/final.def $(SECTOR)/final.
 EXTRACT_INPUTS := flow/common/extract.tcl flow/common/lef_resistance.tcl $(PLATFORM_DIR)/rcx_patterns.rules
 SPEF_CORNERS := slow typ fast
 extract = $(OPENROAD) -no_init -no_splash -threads 1 -exit flow/common/extract.tcl > $1 2>&1 || { tail -n 40 $1; exit 1; }
+# $(call timer,script,log): a timing session in the open timer that sign-off runs
+timer = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit $1 > $2 2>&1 || { tail -n 40 $2; exit 1; }
 
 $(SECTOR_STAMPS)/extract: $(SECTOR)/final.def $(EXTRACT_INPUTS) flow/sector/settings.tcl FORCE
 	$(stamp)

@@ -118,13 +118,27 @@ handoff_reports = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/timing/$1_$2_$(
 handoff_stamps = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_STAMPS)/timing_$1_$(mode))
 handoff_outputs = TIMING_REPORTS=$(HANDOFF)/timing $(if $2,TIMING_WRITE_SDC=$(HANDOFF)/sdc/$1_$2.sdc)
 
+# Each level alone is timed by the open timer that sign-off runs, and both levels flat by the layout program.
+# Their timers read an output's budget against its reference pin differently: the layout program takes the pin's
+# late clock arrival for hold, less the common path's pessimism, and sign-off's timer its early arrival. With
+# the trees of release 1.1 the top's fast-corner hold then read 0.087 ns at strip0_v_ready in the layout
+# program, and 0.122 ns at its worst endpoint in sign-off (0.199 ns at strip0_v_ready), so the hand-off could
+# not reproduce sign-off's slacks. The open timer links a netlist only once it has read the LEF views.
+HANDOFF_TIMER_sector := timer
+HANDOFF_TIMER_soest_tex := timer
+HANDOFF_TIMER_flat := layout
+HANDOFF_LEFS_sector := $(TECH_LEF) $(CELL_LEF) $(call macro_lefs,$(SECTOR_MACROS))
+HANDOFF_LEFS_soest_tex := $(TECH_LEF) $(CELL_LEF) $(call macro_lefs,$(TOP_MACROS)) $(SECTOR_VIEWS)/sector.lef
+HANDOFF_LEFS_flat :=
+
 # $(call handoff_timing,level,mode,flow or written,constraints,results,more settings[,corners])
 handoff_timing = TIMING_LEVEL=$1 TIMING_MODE=$2 TIMING_CORNERS="$(or $7,$(HANDOFF_CORNERS))" \
+  TIMING_LEFS="$(HANDOFF_LEFS_$1)" \
   TIMING_LIBS_SLOW="$(call handoff_level_libs,$1,slow)" TIMING_LIBS_TYP="$(call handoff_level_libs,$1,typ)" \
   TIMING_LIBS_FAST="$(call handoff_level_libs,$1,fast)" TIMING_SPEF_SLOW="$(call handoff_level_spef,$1,slow)" \
   TIMING_SPEF_TYP="$(call handoff_level_spef,$1,typ)" TIMING_SPEF_FAST="$(call handoff_level_spef,$1,fast)" \
   TIMING_NETLISTS="$(HANDOFF_NETLISTS_$1)" TIMING_TOP=$(HANDOFF_TOP_$1) TIMING_SOURCE=$3 TIMING_SDC=$4 \
-  TIMING_OUT=$5 $6 $(call layout,scripts/handoff_timing.tcl,$(basename $5).log)
+  TIMING_OUT=$5 $6 $(call $(HANDOFF_TIMER_$1),scripts/handoff_timing.tcl,$(basename $5).log)
 
 # Each level is timed one corner a session, as sign-off times it: with the new clock trees, the top level's
 # fast-corner hold read 40 ps low with all three corners loaded. The constraints are written in each session
@@ -139,7 +153,8 @@ handoff_level_join = cat $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TIMING)/$
   $(HANDOFF_WRITTEN_TIMING)/$1_$2_$(corner).unconstrained) > $(HANDOFF_WRITTEN_TIMING)/$1_$2.unconstrained
 
 $(call handoff_stamps,sector): $(HANDOFF_STAMPS)/timing_sector_%: $(HANDOFF_NETLISTS_sector) \
-  $(call handoff_spef,sector) $(call handoff_all_libs,sector) $(SECTOR_SDC) scripts/handoff_timing.tcl FORCE
+  $(call handoff_spef,sector) $(call handoff_all_libs,sector) $(HANDOFF_LEFS_sector) $(SECTOR_SDC) \
+  scripts/handoff_timing.tcl FORCE
 	$(stamp)
 
 $(HANDOFF_TIMING)/sector_%.tsv $(HANDOFF_WRITTEN_TIMING)/sector_%.tsv $(HANDOFF_WRITTEN_TIMING)/sector_%.unconstrained \
@@ -151,7 +166,8 @@ $(HANDOFF_TIMING)/sector_%.tsv $(HANDOFF_WRITTEN_TIMING)/sector_%.tsv $(HANDOFF_
 	$(call handoff_level_join,sector,$*)
 
 $(call handoff_stamps,soest_tex): $(HANDOFF_STAMPS)/timing_soest_tex_%: $(HANDOFF_NETLISTS_soest_tex) \
-  $(call handoff_spef,soest_tex) $(call handoff_all_libs,soest_tex) $(TOP_SDC) scripts/handoff_timing.tcl FORCE
+  $(call handoff_spef,soest_tex) $(call handoff_all_libs,soest_tex) $(HANDOFF_LEFS_soest_tex) $(TOP_SDC) \
+  scripts/handoff_timing.tcl FORCE
 	$(stamp)
 
 $(HANDOFF_TIMING)/soest_tex_%.tsv $(HANDOFF_WRITTEN_TIMING)/soest_tex_%.tsv \

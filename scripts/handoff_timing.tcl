@@ -2,6 +2,10 @@ set level $::env(TIMING_LEVEL)
 set mode $::env(TIMING_MODE)
 set corners $::env(TIMING_CORNERS)
 
+# the open timer links a netlist only against the LEF views; the layout program needs none
+foreach lef $::env(TIMING_LEFS) {
+  read_lef $lef
+}
 define_corners {*}$corners
 foreach corner $corners {
   foreach lib $::env(TIMING_LIBS_[string toupper $corner]) {
@@ -72,9 +76,6 @@ if {$::env(TIMING_SOURCE) eq "flow"} {
   puts "timing: [llength $endpoints] unconstrained endpoints"
 }
 
-# report_path_end takes its format and digits from the last report_checks
-with_output_to_variable unused {report_checks -format full_clock_expanded -digits 3 -group_path_count 1}
-
 set results [open $::env(TIMING_OUT) w]
 foreach corner $corners {
   set scene [sta::find_scene $corner]
@@ -97,14 +98,17 @@ foreach corner $corners {
   puts $file [format "worst hold slack %s ns (total %s ns)" {*}[lrange $line 5 6]]
   close $file
   foreach side {max min} title {setup hold} {
-    set ends [find_timing_paths -path_delay $side -scenes $corner -group_path_count 5 -endpoint_path_count 1 \
-      -sort_by_slack]
-    set ranked [lsort -real -index 0 [lmap end $ends {list [get_property $end slack] $end}]]
-    set text ""
-    foreach entry [lrange $ranked 0 4] {
-      with_output_to_variable path {sta::report_path_end [lindex $entry 1]}
-      append text $path
+    # the worst paths of every group in order of slack, of which the first five are kept; the path report
+    # command alone prints the same in both timers, and the open timer runs the captured command in a scope of
+    # its own, so that it is passed with its values
+    with_output_to_variable paths [list report_checks -path_delay $side -scenes $corner -group_path_count 5 \
+      -endpoint_path_count 1 -sort_by_slack -format full_clock_expanded -digits 3]
+    set starts [lmap pair [regexp -all -inline -indices -line {^Startpoint: } $paths] {lindex $pair 0}]
+    if {![llength $starts]} {
+      error "no $title paths in $level $mode $corner"
     }
+    lappend starts [string length $paths]
+    set text [string range $paths [lindex $starts 0] [lindex $starts [expr {min(5, [llength $starts] - 1)}]]-1]
     set file [open $report a]
     puts $file "\nfive worst $title paths\n\n$text"
     close $file
