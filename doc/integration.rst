@@ -69,15 +69,25 @@ model and layer resistances that sign-off uses, at 1.12 times the extracted
 capacitance at the slow corner, 1.0 at typical and 0.88 at the fast corner.
 The timing reports lie within 10 ps of sign-off's in every mode and corner,
 on the same worst endpoints (``make handoff`` checks this against the last
-sign-off run). On the top of release 1.1 this holds but for the worst hold at
-the fast corner, which the hand-off reads at 0.087 ns on an output port and
-sign-off at 0.122 ns inside the match lanes (``runs/release-1.1.rst``).
-Every level is timed one corner a session, with the extraction read before
-the constraints, as sign-off times. With several
+sign-off run). Every level is timed one corner a session, with the
+extraction read before the constraints, as sign-off times. With several
 corners loaded, the port budgets would count from a reference register
-chosen across all of them. At the slow and fast corners their worst setup
-and hold slack must lie within 2 ps of the project's flat check (``make
-flat-timing``), which ``make handoff`` runs when its tables are out of date.
+chosen across all of them. The partition alone and the top alone are timed
+by the open timer that sign-off runs, both levels flat by the layout
+program's. The two differ on an output whose budget counts from a reference
+register: for hold, sign-off's timer takes the register's early clock
+arrival, the layout program's its late arrival less the pessimism of the
+shared clock path. On the top of release 1.1 the output ``strip0_v_ready``
+holds by 0.199 ns at the fast corner in the first and by 0.087 ns in the
+second, against ``u_track_match.cand_layer[1]``, which arrives at 1.224 ns
+early and 1.353 ns late. A chip timer that counts the reference's late
+arrival for hold reads the hold of the top's ``clk`` outputs about 0.11 ns
+lower than sign-off does at the fast corner. In the layout program's timing
+of the top at that corner the least hold slack of any endpoint is 0.087 ns
+(the hand-off at 7d39d99, ``runs/release-1.1.rst``). At the slow and fast
+corners the flat reports' worst setup and hold slack must lie within 2 ps of
+the project's flat check (``make flat-timing``), which ``make handoff`` runs
+when its tables are out of date.
 
 Each timing model is written in a session of its own, because with several
 corners loaded the fast model takes the slow corner's delays. The models are
@@ -602,6 +612,12 @@ Not checked at block level
        compares each level's models with the block they stand for, and
        its own flat timing with the flat check, within 2 ps. The models carry no arc for the three
        resets.
+   * - output hold against a reference register
+     - Sign-off counts an output's hold budget from the reference
+       register's early clock arrival. A timer that counts its late arrival
+       reads the top's ``clk`` outputs about 0.11 ns lower at the fast
+       corner (least 0.087 ns, see `Views`_); no run checks
+       the chip's own convention.
    * - strip input budget
      - Hold repair at the top can add delay cells to a strip input beyond
        the 0.4 ns that the partition's budget allows for the top-level wire

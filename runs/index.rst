@@ -232,7 +232,7 @@ estimated from placement. Area is the cells' and macros' area over the core.
      - 1,673,827 (top level's own)
    * - release-1.1
      - sector
-     - 11c5cad
+     - 960fb88 (first run 11c5cad)
      - clean build, release bars, signed off
      - +0.388
      - 0.000
@@ -242,7 +242,7 @@ estimated from placement. Area is the cells' and macros' area over the core.
      - 726,709
    * - release-1.1
      - soest_tex
-     - 11c5cad
+     - 960fb88 (first run 11c5cad)
      - clean build, release bars, signed off
      - +0.445
      - 0.000
