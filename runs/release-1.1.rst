@@ -226,4 +226,6 @@ Run times: ``make signoff RELEASE=1`` 88 minutes and ``make handoff``
 at 11c5cad 97 and 3 minutes (the hand-off then timed every level in the
 layout program). The run record's ``make signoff`` (``record-1.1``) took
 107 minutes beside the continuous integration run and the extra rules and
-antenna decks of the partition.
+antenna decks of the partition. The test command (``.ci/run`` on a clean
+clone of 960fb88, with an empty home folder) passed all 13 of its targets in
+23 minutes.
