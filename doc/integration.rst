@@ -589,14 +589,18 @@ Not checked at block level
    * - the kit's extra DRC rules
      - Left out of the release run, as the sign-off command does above
        10,000 cells. They ran by hand on the partition's final layout with
-       no marker (``runs/release-1.1.rst``). On the top of release 1.1 they
-       were not run to the end; on the top of release 1.0.1 they passed
+       no marker (``runs/release-1.1.rst``). On the top of release 1.1 one
+       of their six parts (179 rules) was stopped for memory and is not
+       checked; the other parts gave no marker but 4,096 of Metal1 pin
+       shapes off the 5 nm grid inside the kit's
+       ``RM_IHPSG13_1P_256x64_c2_bm_bist`` in the partitions, whose kit
+       layout holds such shapes. On the top of release 1.0.1 they passed
        (``runs/release-1.0.1.rst``).
    * - antennas across the partition edge
      - The sign-off antenna check reads the partition as its abstract. The
-       kit's deck read strictly on the merged GDS was run once by hand on
-       the top of release 1.0.1, with no marker, and is not part of ``make
-       signoff``.
+       kit's deck read strictly on the merged GDS was run by hand on the
+       top of release 1.0.1 and on both levels of release 1.1, with no
+       marker, and is not part of ``make signoff``.
    * - drop
      - Static only, at the typical corner, from each instance's power of
        the full run. No dynamic or transistor-level drop analysis and no

@@ -210,16 +210,61 @@ run:
 The same run on the top's GDS was first started before the partition's
 sign-off report existed and stopped on that (``macro.report: there is no
 file build/signoff/sector/report.json``). Started again at 20:56, it was
-stopped unfinished with the session. It was started a third time at 23:16 on
-the first release run's build (the same layouts), beside the release run,
-and runs the kit's extra decks in six parts and the wells' deck side by
-side.
+stopped unfinished with the session. The third run, started at 23:16 on the
+first release run's build (the same layouts) beside the release run, ended
+after 13,617 s:
+
+.. code-block:: text
+
+   ERROR drc          2 of 3 items passed, 13617 s
+           error run: klayout exited with -9: no output; see .../soest_tex-extra/drc/extra0.log
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x48_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+           note: density was not checked
+
+The two items that passed compare the GDS with the layout (no shape
+missing, no cell different). The deck ran in nine parts side by side: the
+main rules in two halves, the wells' rules, and the extra rules in six
+parts. The kernel stopped the first of the six extra parts (179 rules:
+NWell, pSD, contact bars, seal ring, pads, resistors, MIM capacitors and
+others) for want of memory at about 00:29, when it held 15 GB beside the
+release run and the other parts, so those rules are not checked on the top.
+The other parts ran to the end, and their marker files give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - markers
+   * - main rules, first half
+     - 0
+   * - main rules, second half
+     - 4,096, all ``metal1_pin_Offgrid`` (Metal1 pin shapes off the 5 nm
+       drawing grid)
+   * - wells
+     - 0
+   * - extra rules, parts 2 to 6
+     - 0
+
+All 4,096 markers lie at y = 33.6 and 34.2 um inside the
+``RM_IHPSG13_1P_256x64_c2_bm_bist`` of each of the four partitions, 512 at
+each height in each; the kit's GDS of that memory holds 667 Metal1 pin
+shapes off the 5 nm grid (349.911 to 350.511 um, for one). The run treats
+the top level's own instance of the memory as a black box, and the copies
+inside the partitions' layouts not: unlike release 1.0.1's run, which took
+the partition as a black box passed in its own report, this one checked
+inside the partitions. The partition's own run, where the memory is a black
+box, found no marker. Whether the report lists every marker was not
+checked; 4,096 is a power of two and may be a limit of the deck. A read of the merged GDS with KLayout's Python module, outside the kit's
+memory cells, found all 57,915,936 shapes on the 5 nm grid (16 minutes; the
+script was run by hand and is not part of the flow).
 
 Not run
 -------
 
-The release run leaves out the kit's extra DRC rules and density. No formal
-proof stands behind the survivors' arguments.
+The release run leaves out the kit's extra DRC rules and density. On the
+top, the first part of the extra rules was stopped for memory and is not
+checked, and the Metal1 pin markers inside the kit's memories stand as
+found. No formal proof stands behind the survivors' arguments.
 
 Run times: ``make signoff RELEASE=1`` 88 minutes and ``make handoff``
 21 minutes at 960fb88, beside the kit's extra DRC rules on the top's GDS;
