@@ -183,9 +183,10 @@ layout program's timer counts that register's late clock arrival for a hold
 check at an output, 1.353 ns at the fast corner, less 0.017 ns of pessimism
 on the clock path that it shares with the launching partition, and read
 0.087 ns. The open timer that sign-off runs counts the early arrival,
-1.224 ns, and reads 0.199 ns at the same output, on the same netlist,
-extraction and constraints. The 0.122 ns inside the match lanes is then the
-worst. Commit 960fb88 times each level alone in the open timer, which reads
+1.224 ns, and reads 0.199 ns at the same output: in sign-off's own timing
+facts, and in a session of that timer on sign-off's database, extraction
+and the same constraints, run by hand to show the path. The 0.122 ns inside
+the match lanes is then the worst. Commit 960fb88 times each level alone in the open timer, which reads
 the top's worst hold at the fast corner as 0.122 ns, as sign-off does; the
 flat reports stay with the layout program and are the same, file for file,
 as before. ``doc/integration.rst`` states the difference for the chip's
