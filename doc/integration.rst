@@ -588,14 +588,14 @@ Not checked at block level
        ``release-1.1``).
    * - the kit's extra DRC rules
      - Left out of the release run, as the sign-off command does above
-       10,000 cells. They ran by hand on the partition's final layout with
-       no marker (``runs/release-1.1.rst``). On the top of release 1.1 one
-       of their six parts (179 rules) was stopped for memory and is not
-       checked; the other parts gave no marker but 4,096 of Metal1 pin
-       shapes off the 5 nm grid inside the kit's
-       ``RM_IHPSG13_1P_256x64_c2_bm_bist`` in the partitions, whose kit
-       layout holds such shapes. On the top of release 1.0.1 they passed
-       (``runs/release-1.0.1.rst``).
+       10,000 cells. On release 1.1 they ran by hand on the partition's
+       final layout and on the top's with the partitions as black boxes,
+       with no marker (``runs/release-1.1.rst``). Read inside the
+       partitions, the deck marks 1,024 corners of Metal1 pin shapes off
+       the 5 nm grid in each partition's ``RM_IHPSG13_1P_256x64_c2_bm_bist``,
+       all in the kit's own layout of that memory; the chip's DRC will meet
+       them wherever it reads inside the kit's memories. On the top of
+       release 1.0.1 they passed (``runs/release-1.0.1.rst``).
    * - antennas across the partition edge
      - The sign-off antenna check reads the partition as its abstract. The
        kit's deck read strictly on the merged GDS was run by hand on the

@@ -248,7 +248,7 @@ estimated from placement. Area is the cells' and macros' area over the core.
      - 0.000
      - +0.122
      - 0
-     - 0 (main rules)
+     - 0 (main rules; extra rules by hand, partitions as black boxes)
      - 1,673,827 (top level's own)
 
 Records

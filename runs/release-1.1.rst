@@ -222,14 +222,17 @@ after 13,617 s:
            note: black boxes, not checked inside: RM_IHPSG13_1P_256x48_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
            note: density was not checked
 
-The two items that passed compare the GDS with the layout (no shape
-missing, no cell different). The deck ran in nine parts side by side: the
-main rules in two halves, the wells' rules, and the extra rules in six
-parts. The kernel stopped the first of the six extra parts (179 rules:
-NWell, pSD, contact bars, seal ring, pads, resistors, MIM capacitors and
-others) for want of memory at about 00:29, when it held 15 GB beside the
-release run and the other parts, so those rules are not checked on the top.
-The other parts ran to the end, and their marker files give:
+In that build the partition's GDS had been written again after its
+sign-off run (the thread count of the stages had changed; same DEF, another
+file), so its report did not name that file and the run read the partitions
+in full. The two items that passed compare the GDS with the layout (no
+shape missing, no cell different). The deck ran in nine parts, four at a
+time: the main rules in two halves, the wells' rules, and the extra rules
+in six parts. The kernel stopped the first of the six extra parts (179 rule
+outputs: NWell, pSD, contact bars, seal ring, pads, resistors, MIM
+capacitors and others) for want of memory at about 00:29, when it held
+15 GB beside the release run and the other parts. The other parts ran to
+the end, and their marker files give:
 
 .. list-table::
    :header-rows: 1
@@ -248,27 +251,62 @@ The other parts ran to the end, and their marker files give:
 
 All 4,096 markers lie at y = 33.6 and 34.2 um inside the
 ``RM_IHPSG13_1P_256x64_c2_bm_bist`` of each of the four partitions, 512 at
-each height in each; the kit's GDS of that memory holds 667 Metal1 pin
-shapes off the 5 nm grid (349.911 to 350.511 um, for one). The run treats
-the top level's own instance of the memory as a black box, and the copies
-inside the partitions' layouts not: unlike release 1.0.1's run, which took
-the partition as a black box passed in its own report, this one checked
-inside the partitions. The partition's own run, where the memory is a black
-box, found no marker. Whether the report lists every marker was not
-checked; 4,096 is a power of two and may be a limit of the deck. A read of the merged GDS with KLayout's Python module, outside the kit's
-memory cells, found all 57,915,936 shapes on the 5 nm grid (16 minutes; the
-script was run by hand and is not part of the flow).
+each height in each. A read of the kit's GDS of that memory with KLayout's
+Python module, corner by corner on every layer, finds 256 Metal1 pin
+shapes off the 5 nm grid and no other shape: their x edges lie off it
+(349.911 and 350.511 um, for one), which gives 1,024 corners, 512 at each
+of the two heights. Four memories give the 4,096 markers found, so the
+report lists every marker and holds no other. (An earlier version of this
+record gave 667 such shapes; that count was wrong.) The top level's own
+instances of the memories are black boxes in every run, and so are those
+inside a partition that is itself a black box. A read of the merged GDS
+with KLayout's Python module, outside the kit's memory cells, found all
+57,915,936 shapes on the 5 nm grid (16 minutes). Both reads were run by
+hand and are not part of the flow.
+
+The fourth run, on the release run's own build (960fb88) with the machine
+otherwise idle, started at 04:02 on 22 December and passed in 9,274 s
+(2 h 35 min; 6.6 GB at most):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 9274 s
+           note: black boxes, not checked inside: sector (passed in build/signoff/sector/report.json)
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x48_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+           note: density was not checked
+
+Here the partition's GDS is the file that its release sign-off passed, so
+the run takes the four partitions as black boxes (their pins compared,
+spacing and shorts to their metal checked) and checks the top level's own
+shapes. All nine parts ran to the end with no marker; the first extra part
+took 8,170 s and lists 194 rules, each with 0 errors. The partition's
+sign-off report passes only the main rules (the release bars leave out the
+extra ones), so the extra rules inside the partition rest on the partition's
+own run above, with no marker, on the GDS of ``record-1.1``. That file and
+the release run's differ in their bytes, and KLayout's layout comparison
+(cells, instances and every shape) finds them identical; the same
+comparison reports a difference once one Metal1 shape is taken out (this
+comparison too was run by hand).
+
+Together, these runs found no marker of the kit's main or extra rules in
+either level's layout outside the kit's memories. Where a partition is a
+black box, a rule across its edge is checked only as its pins and as the
+spacing and shorts of its metal to the top's. Inside the
+kit's ``RM_IHPSG13_1P_256x64_c2_bm_bist`` the kit's own layout holds the
+1,024 off-grid corners of Metal1 pin shapes above, which the deck marks
+whenever it reads inside the memory.
 
 Not run
 -------
 
-The release run leaves out the kit's extra DRC rules and density. On the
-top, the first part of the extra rules was stopped for memory and is not
-checked, and the Metal1 pin markers inside the kit's memories stand as
-found. No formal proof stands behind the survivors' arguments.
+The release run leaves out the kit's extra DRC rules and density; the extra
+rules ran by hand as above. The Metal1 pin markers inside the kit's
+memories stand as found, in the kit's own layout. No formal proof stands
+behind the survivors' arguments.
 
 Run times: ``make signoff RELEASE=1`` 88 minutes and ``make handoff``
-21 minutes at 960fb88, beside the kit's extra DRC rules on the top's GDS;
+21 minutes at 960fb88, beside the third run of the kit's extra DRC rules on
+the top's GDS;
 at 11c5cad 97 and 3 minutes (the hand-off then timed every level in the
 layout program). The run record's ``make signoff`` (``record-1.1``) took
 107 minutes beside the continuous integration run and the extra rules and
