@@ -215,6 +215,9 @@ include flow/soest_tex.mk
 # own checks: scan chains flushed and outputs known after reset
 include tests/tests.mk
 
+# formal proofs that the surviving mutants change no output
+include tests/survivors.mk
+
 # own checks: power figures of the idle, quarter and full runs, supply drop, flat timing
 include flow/power.mk
 include flow/handoff.mk
@@ -292,7 +295,7 @@ equiv-sector: $(SECTOR)/equiv/report.json
 ci-flow: synth-sector place-sector equiv-sector check-floorplan check-floorplan-selftest
 CI_CHECKS := ci-flow check-gating-sector check-gating-selftest scan-flush-sector scan-flush-selftest xprop-sector \
   bist-phases bist-phases-selftest \
-  xprop-selftest ci-early-sector ci-early-top ci-function-sector ci-function-top
+  xprop-selftest ci-early-sector ci-early-top ci-function-sector ci-function-top survivors-selftest survivors
 ci: $(CI_CHECKS)
 	@echo "$(words $(CI_CHECKS)) passed, 0 failed"
 all: ci-flow picture-sector picture-top
