@@ -271,3 +271,4 @@ Records
    release-1.0.1
    clock-trees
    release-1.1
+   survivors
