@@ -108,4 +108,39 @@ clock-tree-selftest: $(CLOCK)/sector.tsv $(CLOCK)/soest_tex.tsv scripts/clock_tr
 	grep "^FAIL $(CLOCK_SELFTEST)/bars/clock_targets.tsv:[0-9]*: sector jitter has a bar of .* that the table cannot" \
 	  $(CLOCK_SELFTEST)/bars/clock_tree.txt
 
-.PHONY: clock-tree clock-tree-selftest
+# one row of the partition's clock tree trials, built on its placement and judged right after the tree; a setting
+# left empty is the flow's own, and the placement is read as it stands, never made from here
+CLOCK_TRIAL := build/clock-trial
+CLOCK_TRIAL_NAME ?= flow
+CLOCK_TRIAL_PLACEMENT ?= $(SECTOR)/3_place.odb
+CLOCK_TRIAL_BUFFERS ?=
+CLOCK_TRIAL_ROOT ?=
+CLOCK_TRIAL_LEAF ?=
+CLOCK_TRIAL_CLUSTER ?=
+CLOCK_TRIAL_DISTANCE ?=
+CLOCK_TRIAL_SLEW ?=
+clock-trial-sector clock-trial-selftest: THREADS := 4
+
+# $(call clock_trial,placed database,figures,log)
+clock_trial = DESIGN=sector SDC=$(SECTOR_SDC) MACRO_LEFS="$(call macro_lefs,$(SECTOR_MACROS))" \
+  LIBS_SLOW="$(CLOCK_LIBS_sector_slow)" LIBS_TYP="$(CLOCK_LIBS_sector_typ)" CLOCK_TRIAL_DB=$1 CLOCK_TRIAL_OUT=$2 \
+  CLOCK_TRIAL_BUFFERS="$(CLOCK_TRIAL_BUFFERS)" CLOCK_TRIAL_ROOT=$(CLOCK_TRIAL_ROOT) CLOCK_TRIAL_LEAF=$(CLOCK_TRIAL_LEAF) \
+  CLOCK_TRIAL_CLUSTER=$(CLOCK_TRIAL_CLUSTER) CLOCK_TRIAL_DISTANCE=$(CLOCK_TRIAL_DISTANCE) \
+  CLOCK_TRIAL_SLEW=$(CLOCK_TRIAL_SLEW) $(call layout,scripts/clock_trial.tcl,$3)
+
+clock-trial-sector: scripts/clock_trial.tcl tools/layout.tcl flow/sector/settings.tcl
+	mkdir -p $(CLOCK_TRIAL)/logs
+	rm -f $(CLOCK_TRIAL)/$(CLOCK_TRIAL_NAME).txt
+	$(call clock_trial,$(CLOCK_TRIAL_PLACEMENT),$(CLOCK_TRIAL)/$(CLOCK_TRIAL_NAME).txt,$\
+	  $(CLOCK_TRIAL)/logs/$(CLOCK_TRIAL_NAME).log)
+	cat $(CLOCK_TRIAL)/$(CLOCK_TRIAL_NAME).txt
+
+# the floorplan's database, whose cells have no place yet, must be refused
+clock-trial-selftest: scripts/clock_trial.tcl
+	rm -rf $(CLOCK_TRIAL)/selftest && mkdir -p $(CLOCK_TRIAL)/selftest
+	! $(call clock_trial,$(SECTOR)/2_pdn.odb,$(CLOCK_TRIAL)/selftest/unplaced.txt,$(CLOCK_TRIAL)/selftest/unplaced.log) \
+	  > /dev/null
+	grep "^FAIL $(SECTOR)/2_pdn.odb: [0-9]* cells are not placed" $(CLOCK_TRIAL)/selftest/unplaced.log
+	test ! -e $(CLOCK_TRIAL)/selftest/unplaced.txt
+
+.PHONY: clock-tree clock-tree-selftest clock-trial-sector clock-trial-selftest

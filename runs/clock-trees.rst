@@ -88,8 +88,36 @@ judged right after the tree on placement estimates at the slow corner: cells,
 levels (buffers only) and the register arrivals. The power is an estimate
 of the timer at the typical corner, summed over the tree cells, with each
 gate's output switching at the rate of 1.0.1's workload. It read the 1.0.1
-partition tree at 4.18 mW against sign-off's 4.02 mW. The trials were made
-with a script outside the flow, which is not part of the project.
+partition tree at 4.18 mW against sign-off's 4.02 mW.
+
+A partition row can be rebuilt with ``make clock-trial-sector``. Its
+variables ``CLOCK_TRIAL_BUFFERS``, ``CLOCK_TRIAL_ROOT``,
+``CLOCK_TRIAL_LEAF``, ``CLOCK_TRIAL_CLUSTER``, ``CLOCK_TRIAL_DISTANCE`` and
+``CLOCK_TRIAL_SLEW`` set the tree builder, an empty one takes the flow's
+setting, and the figures are written to ``build/clock-trial/NAME.txt``
+(``CLOCK_TRIAL_NAME``, ``flow`` by default). The target reads the present
+placement, ``build/sector/3_place.odb``, because the placed database of
+``release-1.0.1`` is not kept in the build. Since that release the
+placement's inputs have changed only in the clock tree and routing
+settings, which the placement does not read. The run ``flow``, with every
+setting left empty and ``THREADS=4``, gave the chosen row exactly: 1,079
+buffers, 8-11 levels, 1.842 ns mean and 0.117 ns skew. The power column
+cannot be rebuilt, because the workload's gate rates come from sign-off's
+power check on a final layout and are not committed. The target takes 0.1
+transitions a cycle at the inputs instead, and the timer carries that
+activity through the logic to each gate, which gave the chosen tree 3.60
+mW against 2.80 mW.
+
+Only the chosen row names all of the tree builder's settings. The other
+rows name no leaf buffer, and for the 0.20 ns row of ``buf_4`` and
+``buf_8`` alone neither ``buf_4`` nor ``buf_8`` leaves gave its 915
+buffers (1,020 and 942). The first two rows kept the stock skew goal, which
+the flow's tree step leaves at zero. The last four moved gates, kept a
+buffer at the pin, left gates without a buffer or ran two passes, and the
+target does none of these. The sweeps of repeater distance and slew aim
+below the table change only those two settings, so they are within the
+target's reach, but they were not rebuilt. The top level's trials have no
+target.
 
 .. list-table:: partition
    :header-rows: 1
