@@ -88,9 +88,12 @@ an output, and passes only on a counterexample for each:
 Top 100 stays out of ``make survivors``; ``make survivor-top-100`` runs it
 alone. At f725f66 it ended undecided after 263 s of ``dprove``
 (``survivor top-100: undecided in 263 s``), and the target failed, as it
-must. ABC then writes the unsolved reduced miter as ``sm01.aig`` in the
-folder that make runs in, outside the build folder; that file is left over
-and is not part of the project. Before the target was written, a PDR run took 720 s on
+must. ABC runs in the survivor's build folder, so the unsolved reduced
+miter that it then writes, ``sm01.aig``, lands in
+``build/tests/survivors/top-100/``. A run of ``make survivor-top-100`` with
+the prover moved there, on 308c705, ended undecided after 245 s, wrote
+``sm01.aig`` into that folder and left the repository root as it was
+(``git status --short --ignored``). Before the target was written, a PDR run took 720 s on
 the same miter and reached frame 11 without a verdict, and ``bmc3`` found no
 difference in 13 frames; neither is a proof.
 

@@ -18,12 +18,13 @@ def main():
     args = parser.parse_args()
 
     name = os.path.basename(os.path.normpath(args.folder))
-    aiger = os.path.join(args.folder, "survivor.aig")
     log = os.path.join(args.folder, "prove.log")
     started = time.monotonic()
     try:
-        result = subprocess.run([args.abc, "-c", f"read_aiger {aiger}; print_stats; fold; dprove"],
-                                capture_output=True, text=True, timeout=args.timeout)
+        # ABC leaves files of its own in its working folder (sm01.aig when a proof ends undecided), so it runs
+        # in the survivor's folder and reads the miter from there
+        result = subprocess.run([args.abc, "-c", "read_aiger survivor.aig; print_stats; fold; dprove"],
+                                cwd=args.folder, capture_output=True, text=True, timeout=args.timeout)
         output = result.stdout + result.stderr
         verdict = None
         if result.returncode == 0 and re.search(r"^Networks are equivalent\.", output, re.M):
