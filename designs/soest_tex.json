@@ -38,6 +38,7 @@
     "rtl/top/merge_fifo.sv",
     "rtl/top/point_merge.sv",
     "rtl/top/point_slice.sv",
+    "rtl/top/revision_field.sv",
     "rtl/top/roi_former.sv",
     "rtl/top/soest_tex.sv",
     "rtl/top/status_counters.sv",

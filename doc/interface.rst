@@ -486,7 +486,9 @@ names select ``BYPASS``. The TAP has no boundary-scan register.
    * - 0001
      - ``IDCODE``
      - 32
-     - 0x10C5_7001: version 1, part 0x0C57, manufacturer field 0
+     - 0x10C5_7001: version 1, part 0x0C57, manufacturer field 0. The
+       version field ``[31:28]`` is set by tie cells that a metal revision
+       can reconnect, and reads 1 in this release.
    * - 0100
      - ``MBIST_CTRL``
      - 1

@@ -71,3 +71,58 @@ Changes after the freeze
        a timeout (design review row L5).
 
 Both benches pass on the changed RTL with coverage over 90%.
+
+Revision field
+--------------
+
+Release 1.2 lets a metal-only revision change the version field of the
+TAP's IDCODE, so that a revised chip can be told apart through the TAP.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - The new module ``revision_field`` (``rtl/top/revision_field.sv``)
+       places a tie-high and a tie-low cell for each of the four version
+       bits (``g_bit[i].u_high``, ``g_bit[i].u_low``). Each bit's net takes
+       one of them, and the other's output stays open. ``jtag_tap``
+       instantiates it as ``u_revision`` and captures IDCODE bits
+       ``[31:28]`` from it, while bits ``[27:0]`` stay constant. The file is
+       added to ``designs/soest_tex.json``. Synthesis keeps all eight tie
+       cells.
+     - A metal revision must be readable at the TAP. The value stays 1, so
+       IDCODE still reads 0x10C57001 and the bench is unchanged.
+
+Synthesis of the top with the new RTL gives 58,295 cells against 58,584
+before. The netlist holds the eight tie cells, and the net of each chosen
+cell reaches the D pin of ``u_jtag_tap.dr_shift[28]`` to ``[31]`` through
+the capture logic, while the other cell's output has no load. Without the
+keep in the synthesis script, the four unloaded tie cells were removed.
+
+The function checks ran on the changed RTL with ``signoff run
+signoff/soest_tex.toml -j 6 --only lock,design,bench,mutants,coverage``,
+out folder ``build/signoff/rev-function``. The run ended in ``SIGNOFF
+PARTIAL`` because the other checks were left out, and every check that ran
+passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, design
+     - pass, 3 of 3 and 14 of 14 items
+   * - bench
+     - pass, 16 of 16 items, every run ends in ``BENCH PASS``
+   * - mutants caught (all, control)
+     - 29 of 30 (96.7%), 15 of 20 (75%)
+   * - coverage (lines, branches)
+     - 99.19% (1,470 of 1,482), 97.61% (613 of 628)
+
+These figures equal those of release 1.1. No mutant was drawn inside
+``revision_field``. The survivors are those of release 1.1 (top 11, 94,
+96, 100, 101, 103), and top 103 is now reported at line 116 of
+``jtag_tap.sv`` because the new instance moved it down by ten lines. Gate
+simulation, the equivalence check and the layout checks were not run on
+this change.

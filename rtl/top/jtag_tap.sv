@@ -37,6 +37,16 @@ module jtag_tap (
   localparam logic [3:0]  STATUS     = 4'b0110;
   localparam logic [31:0] ID_VALUE   = 32'h10C5_7001;
 
+  // version field from tie cells, which a metal revision can reconnect, so the silicon's
+  // version may differ from ID_VALUE[31:28]
+  logic [3:0] version;
+
+  revision_field #(
+    .VALUE (ID_VALUE[31:28])
+  ) u_revision (
+    .version (version)
+  );
+
   // test reset, released on the test clock
   logic tck_rst_n;
 
@@ -186,7 +196,7 @@ module jtag_tap (
   always_ff @(posedge dr_clk) begin
     if (state == CAPTURE_DR) begin
       case (ir)
-        IDCODE:     dr_shift[31:0] <= ID_VALUE;
+        IDCODE:     dr_shift[31:0] <= {version, ID_VALUE[27:0]};
         MBIST_CTRL: dr_shift[0]    <= request;
         MBIST_STAT: dr_shift[16:0] <= snapshot_ready ? mbist_snapshot : 17'd0;
         STATUS:     dr_shift       <= snapshot_ready ? status_snapshot : 64'd0;
