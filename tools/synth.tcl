@@ -29,6 +29,12 @@ read_sdc -read_dir $sdc_dir $sdc
 # instantiated clock gates stay, also one whose enable is constant
 set_dont_touch [get_cells -hierarchical -filter {ref_name == sg13g2_slgcp_1} *.u_cell]
 
+# tie cells of the revision field stay, both of each version bit, for a metal revision to swap
+set revision_ties [get_cells -quiet -hierarchical -filter {ref_name == sg13g2_tiehi || ref_name == sg13g2_tielo} *.u_revision.*]
+if {[llength $revision_ties] > 0} {
+  set_dont_touch $revision_ties
+}
+
 synthesize -stages $out_dir/stages
 write_netlist $out_dir/synth.v
 report_results > $out_dir/reports/synth_results.txt
