@@ -12,7 +12,7 @@ proc build_clock_tree {buffers root leaf cluster distance slew} {
 # extracted again
 proc repair_extracted {setup_margin hold_margin cap_margin rules} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $rules] -design_args [list -cap_margin $cap_margin]
+    -extract_args [list -ext_model_file $rules -lef_res] -design_args [list -cap_margin $cap_margin]
 }
 
 # routing layers that the routers and repairs keep these nets to
