@@ -84,14 +84,15 @@ $(SECTOR_STAMPS)/pdn: $(SECTOR)/1_floorplan.odb flow/sector/pdn.tcl flow/sector/
 $(SECTOR)/2_pdn.odb $(SECTOR)/2_pdn.def &: $(SECTOR_STAMPS)/pdn
 	$(call layout,flow/sector/pdn.tcl,$(SECTOR)/logs/2_pdn.log)
 
-# sector placement, with the scan chains stitched
+# sector placement, with the spare cells fixed and the scan chains stitched
 $(SECTOR_STAMPS)/place: $(SECTOR)/2_pdn.odb $(SECTOR_SDC) flow/common/place.tcl flow/sector/settings.tcl \
-  flow/common/libs.tcl flow/common/checks.tcl flow/common/reports.tcl flow/common/scan_stitch.tcl FORCE
+  flow/common/libs.tcl flow/common/checks.tcl flow/common/reports.tcl flow/common/spares.tcl flow/common/scan_stitch.tcl FORCE
 	$(stamp)
 
-$(SECTOR)/3_place.odb $(SECTOR)/3_place.def $(SECTOR)/3_place.v &: $(SECTOR_STAMPS)/place
+$(SECTOR)/3_place.odb $(SECTOR)/3_place.def $(SECTOR)/3_place.v $(SECTOR)/spares.tsv &: $(SECTOR_STAMPS)/place
 	$(call layout,flow/common/place.tcl,$(SECTOR)/logs/3_place.log)
 	cat $(SECTOR)/reports/3_place.slack.txt
+	grep -h "^spares:" $(SECTOR)/logs/3_place.log
 
 # sector clock tree, with setup and hold repaired at the slow and fast corners
 $(SECTOR_STAMPS)/cts: $(SECTOR)/3_place.odb $(SECTOR_SDC) flow/common/cts.tcl tools/layout.tcl flow/common/memory_clock.tcl flow/sector/settings.tcl \
@@ -222,6 +223,7 @@ include tests/survivors.mk
 include flow/power.mk
 include flow/handoff.mk
 include flow/clock.mk
+include flow/spares.mk
 
 # share of flops behind clock gates, and a netlist without gates that it must refuse
 check-gating-sector: $(SECTOR)/synth.v
@@ -260,7 +262,7 @@ ci-early-top: $(TOP)/synth.v
 # then the own checks on the final netlists. Every step runs, and the target fails at the end if any of them failed.
 FINAL_NETLISTS := TEST_NETLIST_SECTOR=$(SECTOR)/final.v TEST_NETLIST_TOP=$(TOP)/final.v
 OWN_CHECKS := check-floorplan check-floorplan-top check-keepout check-gating-sector scan-flush-sector scan-flush-top \
-  xprop-sector xprop-top power-figures ir-maps flat-timing clock-tree
+  xprop-sector xprop-top power-figures ir-maps flat-timing clock-tree check-spares-sector check-spares-top
 
 # RELEASE=1 judges by the release bars, under which nothing may stay open, against the figures that an earlier
 # run recorded in runs/signoff.csv; without it the run records its figures there

@@ -78,14 +78,15 @@ $(TOP_STAMPS)/pdn: $(TOP)/1_floorplan.odb flow/soest_tex/pdn.tcl flow/soest_tex/
 $(TOP)/2_pdn.odb $(TOP)/2_pdn.def &: $(TOP_STAMPS)/pdn
 	$(call layout,flow/soest_tex/pdn.tcl,$(TOP)/logs/2_pdn.log)
 
-# top placement, with the scan chains stitched
+# top placement, with the spare cells fixed and the scan chains stitched
 $(TOP_STAMPS)/place: $(TOP)/2_pdn.odb $(TOP_SDC) flow/soest_tex/place.tcl flow/soest_tex/settings.tcl \
-  flow/soest_tex/scan_stitch.tcl flow/common/libs.tcl flow/common/checks.tcl flow/common/reports.tcl FORCE
+  flow/common/spares.tcl flow/soest_tex/scan_stitch.tcl flow/common/libs.tcl flow/common/checks.tcl flow/common/reports.tcl FORCE
 	$(stamp)
 
-$(TOP)/3_place.odb $(TOP)/3_place.def $(TOP)/3_place.v &: $(TOP_STAMPS)/place
+$(TOP)/3_place.odb $(TOP)/3_place.def $(TOP)/3_place.v $(TOP)/spares.tsv &: $(TOP_STAMPS)/place
 	$(call layout,flow/soest_tex/place.tcl,$(TOP)/logs/3_place.log)
 	cat $(TOP)/reports/3_place.slack.txt
+	grep -h "^spares:" $(TOP)/logs/3_place.log
 
 # top clock tree, with setup and hold repaired at the slow and fast corners
 $(TOP_STAMPS)/cts: $(TOP)/3_place.odb $(TOP_SDC) $(TOP_LIBS_FAST) flow/soest_tex/cts.tcl tools/layout.tcl flow/common/memory_clock.tcl flow/soest_tex/settings.tcl \

@@ -8,7 +8,8 @@ import re
 import sys
 import traceback
 
-SETTINGS_KEYS = ("spare_cells", "spare_tie", "spare_pitch", "spare_distance", "spare_clock_gate", "spare_gate_flops")
+SETTINGS_KEYS = ("spare_cells", "spare_tie", "spare_pitch", "spare_distance", "spare_clock_gate", "spare_gate_flops",
+                 "spare_region")
 MAP_COLUMNS = ("instance", "master", "x", "y", "orient", "cluster", "kind", "status")
 KINDS = ("spare", "tie", "clock_gate", "gate_enable", "gate_tie", "revision")
 ORIENTATIONS = ("N", "S", "E", "W", "FN", "FS", "FE", "FW")
@@ -57,8 +58,14 @@ def spare_settings(path):
     plan = collections.Counter()
     for master, count in zip(mix[0::2], mix[1::2]):
         plan[master] += int(count)
+    if values["spare_region"] not in ("core", "band"):
+        raise InputError(f"spare_region is {values['spare_region']}, neither core nor band")
+    if values["spare_region"] == "band" and "sector_master" not in values:
+        raise InputError(f"{path} sets spare_region band but no sector_master")
     try:
         return {
+            "region": values["spare_region"],
+            "blocks": values.get("sector_master"),
             "plan": plan,
             "tie": values["spare_tie"],
             "pitch": float(values["spare_pitch"]),
@@ -724,17 +731,31 @@ def check_distance(report, rows, design, macros, settings):
                             best, best_cluster = distance, cluster
         return best, best_cluster
 
+    # with the band as the region, the port channel under the blocks is left out and counted
+    floor = -math.inf
+    if settings["region"] == "band":
+        tops = [item["y"] / units + macros[item["master"]]["height"] for item in design["components"].values()
+                if item["master"] == settings["blocks"] and item["y"] is not None]
+        if not tops:
+            report.failed(f"distance: no {settings['blocks']} placed, so the band has no floor")
+            return math.inf
+        floor = max(tops)
     worst = (-1.0, None, None)
     beyond = 0
     cells = 0
+    outside = 0
     for instance, item in design["components"].items():
         macro = macros[item["master"]]
         if instance in own or macro["class"] != "CORE" or item["x"] is None:
             continue
         if is_tie(macro):
             continue
+        point = centre(item, macro, units)
+        if point[1] < floor:
+            outside += 1
+            continue
         cells += 1
-        distance, cluster = nearest(*centre(item, macro, units))
+        distance, cluster = nearest(*point)
         if distance > limit + 1e-6:
             beyond += 1
         if distance > worst[0]:
@@ -744,6 +765,8 @@ def check_distance(report, rows, design, macros, settings):
         return math.inf
     distance, instance, cluster = worst
     text = f"worst {distance:.1f} um at {instance}, from cluster {cluster}"
+    if settings["region"] == "band":
+        text += f"; {outside} cells of the port channel below {floor:.2f} um not judged"
     if beyond:
         report.failed(f"distance: {beyond} of {cells} standard cells have no whole cluster within {limit:g} um, {text}",
                       beyond)

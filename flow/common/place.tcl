@@ -11,8 +11,9 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-# first placement, for the chains
+# first placement, for the spare cells and the chains
 global_placement -density $place_density
+source flow/common/spares.tcl
 source flow/common/scan_stitch.tcl
 
 buffer_ports

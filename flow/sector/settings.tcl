@@ -44,6 +44,24 @@ set scan_chains 4
 set scan_band 30.0
 set sync_first_stage {*stage\[0\]*}
 
+# spare cells: one cluster's mix, a cluster in each bin of the grid that holds logic and two where it is dense
+set spare_cells {sg13g2_sdfrbp_1 1 sg13g2_mux2_1 1 sg13g2_a22oi_1 1 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_o21ai_1 1
+  sg13g2_a21oi_1 1 sg13g2_xnor2_1 1 sg13g2_inv_1 2 sg13g2_buf_4 1}
+set spare_tie sg13g2_tielo
+set spare_tie_high sg13g2_tiehi
+set spare_tie_fanout 8
+set spare_region core
+set spare_memories RM_IHPSG13_*
+set spare_pitch 220.0
+set spare_sparse_share 0.25
+set spare_dense_share 1.5
+set spare_distance 300.0
+set spare_reach_margin 60.0
+set spare_clock clk
+set spare_clock_gate sg13g2_slgcp_1
+set spare_gate_flops 8
+set revision_cells {}
+
 # clock tree and the repairs after it, at both corners
 set timing_corners {slow fast}
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -67,8 +85,9 @@ set capacitance_spread {slow 1.12 typ 1 fast 0.88}
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set global_route_slack_limit -0.1
 # the repair on extracted wires reads them without sign-off's 12% more capacitance at the slow corner, which
-# costs up to 0.16 ns on paths with long nets, so it keeps that share of the limits and 0.45 ns in hand
-set routed_setup_margin 0.45
+# cost 0.23 ns on a path whose net goes round the v bank (0.25 pF behind a nand2_2), so it keeps that share of the
+# limits and 0.7 ns in hand
+set routed_setup_margin 0.7
 set routed_cap_margin 12
 set antenna_margin 20
 set diode_cell sg13g2_antennanp

@@ -66,10 +66,9 @@ set channel_x [expr {floor($channel / $site_width) * $site_width}]
 set channel_y [expr {floor($channel / $row_height) * $row_height}]
 set width [expr {$sector_count * $sector_width + ($sector_count - 1) * $channel_x}]
 
-# the band holds the top's cells and memories at the planned utilization, less the keep-out's share
-set keepout_share [expr {$keepout_width_share * $keepout_height_share}]
-set band_height [expr {($cell_area + $macro_area) / ($band_utilization * $width * (1 - $keepout_share))}]
-set band_height [expr {ceil($band_height / $row_height) * $row_height}]
+# the band keeps the height that the planned utilization gave it at the first release, so that the die stays
+# as the chip has it
+set band_height [expr {round($band_height / $row_height) * $row_height}]
 set height [expr {$channel_y + $sector_height + $channel_y + $band_height}]
 set margin_x [expr {round($core_margin / $site_width) * $site_width}]
 set margin_y [expr {round($core_margin / $row_height) * $row_height}]
@@ -217,7 +216,14 @@ set_io_pin_constraint -pin_names [ports $north_pins] \
   -region top:[expr {$centre - $north_pin_span / 2}]-[expr {$centre + $north_pin_span / 2}]
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
 
-# ties and scan cells
+# ties and scan cells; the revision field's ties stay as they are, one of each pair without a load
+foreach inst [$block getInsts] {
+  foreach pattern $revision_cells {
+    if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
 foreach tie $tie_cells {
   repair_tie_fanout $tie
 }

@@ -42,8 +42,9 @@ if {$open} {
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-# first placement, for the chains
+# first placement, for the spare cells and the chains
 global_placement -density $place_density
+source flow/common/spares.tcl
 source flow/soest_tex/scan_stitch.tcl
 
 # the scan enable is free while buffers are chosen, so that it gets a port buffer and a tree, and held

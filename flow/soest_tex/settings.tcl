@@ -3,6 +3,7 @@ set corners {slow}
 
 # floorplan
 set band_utilization 0.54
+set band_height 729.54
 set channel 30.0
 set core_margin 40.0
 set keepout_width_share 0.2
@@ -64,6 +65,26 @@ set scan_chains_trk_clk {20}
 set scan_band 30.0
 set sync_first_stage {*stage\[0\]*}
 
+# spare cells: one cluster's mix, a cluster in each bin of the grid that holds logic and two where it is dense
+set spare_cells {sg13g2_sdfrbp_1 1 sg13g2_mux2_1 1 sg13g2_a22oi_1 1 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_o21ai_1 1
+  sg13g2_a21oi_1 1 sg13g2_xnor2_1 1 sg13g2_inv_1 2 sg13g2_buf_4 1}
+set spare_tie sg13g2_tielo
+set spare_tie_high sg13g2_tiehi
+set spare_tie_fanout 8
+set spare_region band
+set spare_memories RM_IHPSG13_*
+set spare_pitch 140.0
+set spare_sparse_share 0.25
+set spare_dense_share 1.5
+set spare_distance 300.0
+set spare_reach_margin 60.0
+set spare_clock clk
+set spare_clock_gate sg13g2_slgcp_1
+set spare_gate_flops 8
+# the IDCODE's version bits, each a tie high and a tie low of which its net takes one
+set revision_cells {u_jtag_tap.u_revision.g_bit?0?.* u_jtag_tap.u_revision.g_bit?1?.* u_jtag_tap.u_revision.g_bit?2?.*
+  u_jtag_tap.u_revision.g_bit?3?.*}
+
 # clock tree and the repairs after it, at both corners
 set timing_corners {slow fast}
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -92,8 +113,8 @@ set global_route_slack_limit -0.1
 # the repair on extracted wires reads them without sign-off's extra capacitance at the slow corner, which
 # costs up to 0.4 ns on the late paths that long wires and weak drivers make, so it keeps 0.6 ns in hand
 set routed_setup_margin 0.6
-# and at the fast corner sign-off's 12% less capacitance takes up to 0.02 ns off its hold slack
-set routed_hold_margin 0.13
+# and at the fast corner sign-off's 12% less capacitance took 0.04 ns off the hold slack that the repair read
+set routed_hold_margin 0.16
 # and for the same reason its capacitance limits keep sign-off's 12% in hand at that corner
 set routed_cap_margin 12
 set antenna_margin 20
