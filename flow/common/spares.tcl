@@ -419,7 +419,8 @@ for {set start 0} {$start < [llength $serpentine]} {incr start $spare_gate_flops
   set x [expr {[tcl::mathop::+ {*}[lmap entry $members_of {lindex $entry 1}]] / [llength $members_of]}]
   set y [expr {[tcl::mathop::+ {*}[lmap entry $members_of {lindex $entry 2}]] / [llength $members_of]}]
   lassign [find_place $x $y $gate_lengths] x y
-  set names [list spare_gate_$group spare_gate_${group}_enable spare_gate_${group}_low spare_gate_${group}_high]
+  set names [list spare_gate_$group spare_gate_${group}_register spare_gate_${group}_tie_low \
+    spare_gate_${group}_tie_high]
   lassign [put_down $names $gate_members $x $y 4] gate register low high
 
   set low_net [odb::dbNet_create $block "spare_gate_${group}_low"]
