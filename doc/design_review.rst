@@ -261,3 +261,30 @@ tests, and the run that shows the result.
        0.13 ns after it
      - sign-off's slack check at both levels, runs ``clock-trees`` and
        ``release-1.1``
+   * - L12
+     - Release 1.1's base layers held no spare cell, so any change of
+       function needed a new layout from synthesis on, and nothing on the
+       chip told one metal revision from another.
+     - major
+     - clusters of 13 spares and four ties on a grid over each level's
+       logic, within 300 um of every cell of a partition and of the top's
+       band; spare flops in the scan chains behind spare clock gates that a
+       metal change opens; a spare map that the hand-off carries; the
+       IDCODE version bits set by tie pairs (implementation notes)
+     - ``make check-spares`` and its self-test, and the worked case of
+       ``make spare-case`` (one flop, a mux and four gates for a register
+       of the ROI former and of a partition's pair core), runs
+       ``record-1.2`` and ``release-1.2``
+   * - L13
+     - With the spares in place both levels lost setup again on nets that
+       the repair on extracted wires read faster than sign-off's
+       extraction: at the top a 2.4 mm net behind a ``sg13g2_buf_2``
+       (+0.219 ns against 1.1's +0.445 ns), in the partition the net of
+       L11 round the v bank (+0.254 ns). The repair took layer resistance
+       from the rules file, and sign-off's extraction takes the technology
+       LEF's.
+     - major
+     - the repair on extracted wires takes the LEF's layer resistance; the
+       partition's keeps 0.7 ns of setup in hand, the top's 0.16 ns of hold
+     - sign-off's slack check at both levels, runs ``record-1.2`` and
+       ``release-1.2``

@@ -363,17 +363,21 @@ Top floorplan
 The four partitions sit in a row with channels of 29.76 um between them,
 on a channel of 26.46 um along the core's south edge. That channel's rows
 hold the strip ports' buffers and the antenna diodes of the partitions'
-south pins. The north band spans the core width, and its height is sized so
-that the top level's own cells fill it to 54%, the keep-out excluded:
+south pins. The north band spans the core width, and its height was sized at
+the first release so that the top level's own cells fill it to 54%, the
+keep-out excluded:
 
 .. math::
 
    H_{band} = \frac{A_{cells} + A_{macros}}{0.54 \cdot W_{core} \cdot 0.9}
 
 The factor 0.9 removes the keep-out, a fifth of the core width by half the
-band height. With 1,329,578 um2 of cells and 164,030 um2 of SRAM the band is
-729.54 um high, and the die 4306.56 x 2203.74 um. The keep-out blocks every
-layer and reaches the north and east die edges.
+band height. With 1,329,578 um2 of cells and 164,030 um2 of SRAM the band was
+729.54 um high, and the die 4306.56 x 2203.74 um. The band keeps that height
+(``band_height`` in ``flow/soest_tex/settings.tcl``), so that the die stays as
+the chip has it when the top level's synthesis changes; the floorplan check
+still holds the band's use to within 3 points of 54% (53.9% in release 1.2).
+The keep-out blocks every layer and reaches the north and east die edges.
 
 The track store lies at the west end of the band beside the track pins, and
 the pixel table just west of the keep-out at the north edge, pins facing
@@ -409,6 +413,159 @@ three levels: the partition gate (at the top, the match lanes' gate), unit
 gates and register-group gates. Synthesis puts 98.6% of the partition's
 flops and 96.9% of the top level's own behind a gate (run
 ``signoff-clean``).
+
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers, so that a change of
+function can be made in the metal and via layers alone. The spares stand in
+clusters of one mix. A placement step (``flow/common/spares.tcl``) puts them
+down after the first global placement, before the placement that timing
+steers, and fixes them. Every spare but the flops, every tie cell that feeds
+them and every tie net is kept from repair (dont-touch). The step writes the
+spare map, ``build/<level>/spares.tsv``, which ``make handoff`` carries. Each
+row gives an instance, its cell, its lower-left corner in um, its
+orientation, its cluster or gate group, its kind (``spare``, ``tie``,
+``clock_gate``, ``gate_enable``, ``gate_tie`` or ``revision``) and, for a
+spare, whether it is ``free`` or ``used``. All spares are free in this
+release.
+
+The mix follows the cell statistics of the release 1.1 netlists and the
+edits that a metal fix needs.
+
+.. list-table:: One cluster
+   :header-rows: 1
+
+   * - cell
+     - count
+     - for
+   * - ``sg13g2_sdfrbp_1``
+     - 1
+     - a new state bit; the design's own scan flop with reset
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a changed select, written as one cell
+   * - ``sg13g2_a22oi_1``
+     - 1
+     - a two-term AND-OR or a mux with its select inverted; the cell that
+       synthesis uses most (2,094 in the partition, 8,300 at the top)
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - a changed condition, a term added or taken out
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - a condition qualified by an enable
+   * - ``sg13g2_xnor2_1``
+     - 1
+     - a compare bit or a polarity that a bit selects
+   * - ``sg13g2_inv_1``
+     - 2
+     - an inverted signal
+   * - ``sg13g2_buf_4``
+     - 1
+     - a longer net to drive
+   * - ``sg13g2_tielo``
+     - 4
+     - the 27 spare inputs, at most 8 on a tie (the Liberty fanout limit)
+
+A cluster holds 13 spares and 4 ties in two rows about 30 um wide, 214 um2 in
+all. Spare inputs are tied low and spare outputs are left open, with the
+flops as the exception described below. The count was set at about 2% of
+each level's standard-cell area in release 1.1 (8,820 um2 of 440,995 um2 in
+the partition, 30,196 um2 of 1,509,797 um2 at the top), which gives the grid
+pitches below.
+
+.. list-table:: Spares in release 1.2 (run ``record-1.2``)
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - gate groups
+     - cells
+     - area (um2)
+     - share of the level's cells
+     - row utilization without, with
+   * - ``sector``
+     - 44
+     - 6
+     - 772
+     - 10,106
+     - 2.24%
+     - 42.4%, 43.3%
+   * - ``soest_tex``
+     - 144
+     - 18
+     - 2,520
+     - 32,888
+     - 2.08%
+     - 57.9%, 59.1%
+
+Clusters stand on a grid over the level's logic: the whole core of the
+partition at a pitch of 220 um, and the top level's band at 140 um. None
+goes into the keep-out or the top level's port channel. A bin of the grid
+gets one cluster at the centre of the cell area that the first placement put
+in it, and two, a quarter pitch either side, where it holds more than 1.5
+times the mean cell area of a bin. A bin with less than a quarter of the mean
+gets none. Each SRAM gets a cluster 12 um in front of its pin edge, at the
+mean position of its signal pins, and a bin whose port registers have no
+cluster within half a pitch gets one beside them. Last, the step adds a
+cluster at the cell or port pin that lies farthest from any, until all lie
+within 240 um. That leaves 60 um for the cluster's own size and for cells
+that the later placement moves.
+
+Every standard cell of the partition, and every one of the top level's band,
+has a whole cluster within 300 um (Manhattan distance from the cell's centre
+to the farthest cell of the cluster). A wire of that length on Metal2 and
+Metal3 (0.515 ohm/um, 0.093 fF/um) adds 0.35 ns at the slow corner behind a
+spare ``nor2_1`` and 0.04 ns behind the cluster's ``buf_4``, so a change that
+reaches the farthest cluster fits paths with that much slack, and the
+buffer carries it where paths have less. The check reads 220.7 um as the
+partition's worst and 273.2 um as the band's. The top level's port channel
+holds 362 port buffers and diodes without a cluster, about 1.3 mm from the
+band. A change there uses the band's spares over that distance.
+
+Spare flops are clocked through spare clock gates (``sg13g2_slgcp_1``), one
+for up to eight flops of neighbouring clusters. A gate's enable comes from a
+register of its own (``sg13g2_sdfrbp_1``) whose D input is on a tie low and
+which is reset low, so the gate stays shut in function and the flops behind
+it draw no clock power. A constant enable would leave those flops unclocked
+for the timer and their pins unconstrained. A tie high stands beside the tie
+low, and a metal change that moves the register's D input to it opens the
+gate from the second clock edge after reset, for all its flops. A used spare
+flop is then a leaf of the tree on a net of at most eight loads, within the
+Liberty fanout limit. The gates' test enable is ``scan_en``, so every spare
+flop and every enable register shifts in scan. The chains are stitched by
+location after the spares are placed, so a used spare keeps full scan. The
+flops and their enable registers take the level's functional reset (``rst_n``
+in the partition, the core reset synchronizer's output at the top), which
+the repair buffers like any other load.
+
+The TAP's IDCODE version field (bits 31 to 28) is set in metal. Each bit has
+a tie high and a tie low of its own (``u_jtag_tap.u_revision.g_bit[i].u_high``
+and ``.u_low``) side by side, fixed and kept, and the bit's net takes one of
+them. A metal revision flips a bit by moving that connection to the other
+cell. The field reads 1 in this release, so IDCODE is 0x10C57001.
+
+A metal change is planned with ``scripts/spare_nearest.py``, which lists the
+free spares nearest to a register and the delay that the added wire costs.
+For a change of one register's next-state condition that needs one flop, a
+two-input mux and four gates, run ``record-1.2`` gave:
+
+.. list-table:: Worked case (``make spare-case``)
+   :header-rows: 1
+
+   * - register
+     - spares
+     - distance (um)
+     - added delay at slow (ns)
+   * - ``u_roi_former.reserved[0]`` (top)
+     - flop, mux and four gates of cluster 44
+     - 60 to 79
+     - 0.030 to 0.071
+   * - ``u_engine.u_core.running`` (partition)
+     - flop, mux and four gates of cluster 22
+     - 12 to 36
+     - 0.009 to 0.021
 
 Flow
 ----

@@ -52,6 +52,10 @@ levels apart.
    * - ``scan/{soest_tex,sector}_chains.csv``
      - each chain with its length, scan-in and scan-out port, and first and
        last flop
+   * - ``spares/{soest_tex,sector}_spares.tsv``
+     - the spare map: every spare cell, its tie and clock-gate cells and
+       the revision field's ties, with cell, place, orientation, cluster,
+       kind and state (`Spare cells and metal revisions`_)
    * - ``timing/summary.csv``, ``timing/*.rpt``
      - worst setup and hold slack and the five worst paths in each mode and
        corner, for the partition alone, the top level with the partition's
@@ -543,6 +547,64 @@ each level, finds no net at its limit of 200 (run ``release-1.1``). On the
 top of release 1.0 the worst ratio lay between 195 and 200, on 17 cells, one
 of them near a partition edge (run ``closure``); the ratios of later tops
 were not banded.
+
+Spare cells and metal revisions
+-------------------------------
+
+Both levels carry spare cells in their base layers for changes made in the
+metal and via layers alone. They stand in clusters of 13 cells (a scan flop
+with reset, a ``mux2_1``, an ``a22oi_1``, two each of ``nand2_1``,
+``nor2_1`` and ``inv_1``, an ``a21oi_1``, an ``o21ai_1``, an ``xnor2_1`` and
+a ``buf_4``) with four tie-low cells, 44 clusters in each partition and 144
+in the top level's band. Every standard cell of a partition and of the band
+has a whole cluster within 300 um. The spares are fixed, their inputs are
+tied low and their outputs are open. The spare flops sit in the scan chains
+and on the functional reset, behind spare clock gates that stay shut until a
+metal change ties their enable register's input high. The
+implementation notes give the plan and its figures.
+
+The spare map (``spares/<level>_spares.tsv``) is a tab-separated table with
+one row a cell, which a script of the metal change reads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - column
+     - contents
+   * - ``instance``
+     - the instance name, as in the netlist and the DEF
+   * - ``master``
+     - the cell
+   * - ``x``, ``y``
+     - the lower-left corner in um, in the level's own coordinates
+   * - ``orient``
+     - R0 or MX
+   * - ``cluster``
+     - the cluster's number, the gate group (``g0``, ``g1``, ...) or
+       ``revision``
+   * - ``kind``
+     - ``spare``, ``tie``, ``clock_gate``, ``gate_enable``, ``gate_tie`` or
+       ``revision``
+   * - ``status``
+     - ``free`` or ``used`` for a spare, ``-`` otherwise; all spares are
+       free in release 1.2
+
+A partition's map is in the partition's coordinates. A spare of
+``u_sectorN`` lies at that instance's origin plus the map's place, as the
+instance's orientation turns it.
+
+The TAP's IDCODE reads 0x10C57001. Its version field (bits 31 to 28) comes
+from four pairs of a tie-high and a tie-low cell
+(``u_jtag_tap.u_revision.g_bit[i].u_high`` and ``.u_low``), placed side by
+side, and each bit's net takes one of its pair. A metal revision sets the
+field by moving a bit's connection from one cell of the pair to the other, so
+silicon of a later metal revision tells itself apart at the TAP.
+
+A metal revision changes the metal and via layers of the GDS, the netlist,
+the parasitics and the timing reports. The base layers, the die outline, the
+LEF abstracts and the pins stay as they are. The timing models change only
+where the revision touches a path to or from a pin.
 
 Left to the chip
 ----------------
