@@ -295,9 +295,13 @@ document-pictures: doc/sector_layout.png doc/soest_tex_layout.png
 equiv-sector: $(SECTOR)/equiv/report.json
 
 ci-flow: synth-sector place-sector equiv-sector check-floorplan check-floorplan-selftest
+
+# the spare check and its self-test on the routed partition, which the checks themselves never build
+ci-spares: $(SECTOR)/final.def
+	$(MAKE) --no-print-directory check-spares-sector check-spares-selftest
 CI_CHECKS := ci-flow check-gating-sector check-gating-selftest scan-flush-sector scan-flush-selftest xprop-sector \
   bist-phases bist-phases-selftest \
-  xprop-selftest ci-early-sector ci-early-top ci-function-sector ci-function-top survivors-selftest survivors
+  xprop-selftest ci-early-sector ci-early-top ci-function-sector ci-function-top survivors-selftest survivors ci-spares
 ci: $(CI_CHECKS)
 	@echo "$(words $(CI_CHECKS)) passed, 0 failed"
 all: ci-flow picture-sector picture-top
@@ -305,5 +309,5 @@ all: ci-flow picture-sector picture-top
 clean: clean-top
 	rm -rf $(SECTOR)
 
-.PHONY: signoff all ci ci-flow check-gating-sector check-gating-selftest ci-early-sector ci-early-top ci-early-top ci-function-sector ci-function-top clean check-floorplan check-floorplan-selftest synth-sector floorplan-sector pdn-sector \
+.PHONY: signoff all ci ci-flow ci-spares check-gating-sector check-gating-selftest ci-early-sector ci-early-top ci-early-top ci-function-sector ci-function-top clean check-floorplan check-floorplan-selftest synth-sector floorplan-sector pdn-sector \
   place-sector cts-sector route-sector final-sector picture-sector equiv-sector
