@@ -352,9 +352,10 @@ supply pins, and TopMetal1 straps, which are also the partition's VDD and VSS
 pins. Signals route on Metal1 to Metal5.
 
 .. image:: sector_layout.png
-   :alt: routed sector: the u bank at the south-west corner, the v bank in the middle and the geometry table at the north edge, strip pins on the south edge
+   :alt: routed sector: the u bank at the south-west corner, the v bank in the middle and the geometry table at the north edge, the spare clusters in red, strip pins on the south edge
 
-The picture shows the routed partition of run ``signoff-clean``, made by
+The picture shows the routed partition of run ``record-1.2``, its spare
+clusters in red, made by
 ``make document-pictures``.
 
 Top floorplan

@@ -10,7 +10,7 @@ block leaves to the chip. Signals use Metal2 to TopMetal1, and TopMetal2
 carries power only.
 
 .. image:: soest_tex_layout.png
-   :alt: soest_tex: four partitions with their SRAMs on the port channel along the south edge, the band's cells and two SRAMs above them, the keep-out at the north-east corner
+   :alt: soest_tex: four partitions with their SRAMs on the port channel along the south edge, the band's cells with the spare clusters in red and two SRAMs above them, the keep-out at the north-east corner
 
 Coordinates below are in microns from the die's lower-left corner.
 
@@ -306,7 +306,7 @@ taken outside on the next rising one. The budgets assume that an
 ``sg13g2_buf_4`` drives each clock input, an ``sg13g2_buf_2`` each other
 input, and that each output carries 20 fF. Every switching port meets a
 buffer inside the block, and repair never hangs a load on a port net ahead
-of its buffer (run ``release-1.1``).
+of its buffer (run ``record-1.2``).
 
 Clocks and resets
 -----------------
@@ -409,8 +409,8 @@ end flops of the delivered netlist are in ``scan/soest_tex_chains.csv``.
      - top level
      - about 540
 
-All 21 chains were flushed through the final netlist in 5,507 cycles (run
-``release-1.1``).
+All 21 chains were flushed through the final netlist in 5,589 cycles, the
+spare flops included (run ``record-1.2``).
 
 Memory BIST is requested by loading ``MBIST_CTRL`` (0100) and writing 1 in
 Update-DR, and withdrawn by writing 0. ``MBIST_STAT`` (0101) reports whether
@@ -503,8 +503,8 @@ analysis, as ``flow/soest_tex/settings.tcl`` and the ``[power]`` sources of
      - 3217.44, 32.58
 
 With ideal sources at these taps the static drop at 1.25 times full power is
-1.209% on VDD (1.083% in the top level, 0.126% in a partition) and 1.153% on
-VSS, against the specification's 2% (run ``release-1.1``).
+1.299% on VDD (1.158% in the top level, 0.141% in a partition) and 1.249% on
+VSS, against the specification's 2% (run ``record-1.2``).
 
 Keep-out
 --------
@@ -625,10 +625,10 @@ Left to the chip
        a driver joined only through a higher metal.
    * - static drop
      - The chip analyses its own grid with the block's current drawn at the
-       six taps a rail. The block's full-load power is 118.44 mW at the
-       typical corner (104.76 mW cells, 13.68 mW SRAMs), about 99 mA at
+       six taps a rail. The block's full-load power is 117.12 mW at the
+       typical corner (103.44 mW cells, 13.68 mW SRAMs), about 98 mA at
        1.2 V, with every event at the trigger interval (run
-       ``release-1.1``). The block's own drop analysis draws 1.25 times
+       ``record-1.2``). The block's own drop analysis draws 1.25 times
        that power.
    * - pad ring
      - The block has no pads. The chip provides the pads and drivers of
@@ -673,8 +673,8 @@ Not checked at block level
      - Sign-off times the top level with the partition's models as given,
        so its slack leaves out the paths inside the partitions. Flat
        timing across both levels is the project's own check, and passes in
-       every mode and corner (``func`` setup +0.388 ns, hold +0.106 ns,
-       one corner a session, run ``release-1.1``). ``make handoff``
+       every mode and corner (``func`` setup +0.456 ns, hold +0.106 ns,
+       one corner a session, run ``record-1.2``). ``make handoff``
        compares each level's models with the block they stand for, and
        its own flat timing with the flat check, within 2 ps. The models carry no arc for the three
        resets.
@@ -694,6 +694,6 @@ Not checked at block level
        its own. Its paths are those of ``func``, apart from the reset
        bypass.
    * - top-level equivalence to the RTL
-     - The sign-off rtl check compares 309 of 35,500 points (the track
+     - The sign-off rtl check compares 172 of 35,500 points (the track
        store's write data) by 20,000 random cycles rather than by proof
-       (run ``record-1.1``).
+       (run ``record-1.2``).

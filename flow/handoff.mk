@@ -307,9 +307,18 @@ $(HANDOFF)/scan/sector_chains.csv $(HANDOFF)/scan/soest_tex_chains.csv &: $(HAND
 	python3 scripts/handoff_scan.py --top soest_tex $(HANDOFF_SCAN_LIBERTY) --out $(HANDOFF)/scan/soest_tex_chains.csv \
 	  $(TOP)/final.v $(SECTOR)/final.v
 
+# spare maps, for the metal changes to come
+$(HANDOFF_STAMPS)/spares: $(SECTOR)/spares.tsv $(TOP)/spares.tsv FORCE
+	$(stamp)
+
+$(HANDOFF)/spares/sector_spares.tsv $(HANDOFF)/spares/soest_tex_spares.tsv &: $(HANDOFF_STAMPS)/spares
+	mkdir -p $(HANDOFF)/spares
+	cp $(SECTOR)/spares.tsv $(HANDOFF)/spares/sector_spares.tsv
+	cp $(TOP)/spares.tsv $(HANDOFF)/spares/soest_tex_spares.tsv
+
 # every view, as the chip's integration names them
 HANDOFF_VIEWS := $(foreach level,soest_tex sector,gds/$(level).gds lef/$(level).lef netlist/$(level).v \
-  scan/$(level)_chains.csv $(foreach corner,$(HANDOFF_CORNERS),lib/$(level)_$(corner).lib spef/$(level)_$(corner).spef) \
+  scan/$(level)_chains.csv spares/$(level)_spares.tsv $(foreach corner,$(HANDOFF_CORNERS),lib/$(level)_$(corner).lib spef/$(level)_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),sdc/$(level)_$(mode).sdc)) \
   $(foreach level,$(HANDOFF_LEVELS_TIMED),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   timing/$(level)_$(mode)_$(corner).rpt))) timing/summary.csv $(call handoff_names,$(HANDOFF_POWER))
@@ -324,8 +333,8 @@ handoff_check_lib = $(call handoff_check,lib_$1,liberty $(foreach corner,$(HANDO
   --$(corner) $(HANDOFF)/lib/$1_$(corner).lib))
 handoff_check_gds = $(call handoff_check,gds_$1,gds $(HANDOFF)/gds/$1.gds --design $1 --cells $2)
 
-$(HANDOFF_STAMPS)/checks: $(addprefix $(HANDOFF)/,$(filter lef/% lib/% gds/%,$(HANDOFF_VIEWS))) $(TOP)/final.def \
-  $(SECTOR)/final.def $(TECH_LEF) signoff/soest_tex.limits.toml signoff/sector.limits.toml scripts/handoff_check.py \
+$(HANDOFF_STAMPS)/checks: $(addprefix $(HANDOFF)/,$(filter lef/% lib/% gds/% spares/%,$(HANDOFF_VIEWS))) $(TOP)/final.def \
+  $(SECTOR)/final.def $(TECH_LEF) signoff/soest_tex.limits.toml signoff/sector.limits.toml scripts/handoff_check.py scripts/check_spares.py \
   FORCE
 	$(stamp)
 
@@ -337,6 +346,12 @@ $(HANDOFF_WORK)/checks.ok: $(HANDOFF_STAMPS)/checks
 	$(call handoff_check_lib,sector)
 	$(call handoff_check_gds,soest_tex,sector $(TOP_MACROS))
 	$(call handoff_check_gds,sector,$(SECTOR_MACROS))
+	$(call check_spares,sector,$(SECTOR)/final.def,$(HANDOFF)/spares/sector_spares.tsv) \
+	  > $(HANDOFF_WORK)/checks/spares_sector.txt || { cat $(HANDOFF_WORK)/checks/spares_sector.txt; exit 1; }
+	tail -n 1 $(HANDOFF_WORK)/checks/spares_sector.txt
+	$(call check_spares,soest_tex,$(TOP)/final.def,$(HANDOFF)/spares/soest_tex_spares.tsv) \
+	  > $(HANDOFF_WORK)/checks/spares_soest_tex.txt || { cat $(HANDOFF_WORK)/checks/spares_soest_tex.txt; exit 1; }
+	tail -n 1 $(HANDOFF_WORK)/checks/spares_soest_tex.txt
 	touch $@
 
 # the manifest: every view with its size and the commit that built its present content

@@ -250,6 +250,26 @@ estimated from placement. Area is the cells' and macros' area over the core.
      - 0
      - 0 (main rules; extra rules by hand, partitions as black boxes)
      - 1,673,827 (top level's own)
+   * - record-1.2
+     - sector
+     - dba25c3
+     - clean build with spare cells, signed off, figures recorded
+     - +0.397
+     - 0.000
+     - +0.106
+     - 0
+     - 0 (main and extra rules)
+     - 737,062 (10,106 of it spares)
+   * - record-1.2
+     - soest_tex
+     - dba25c3
+     - clean build with spare cells, signed off, figures recorded
+     - +0.455
+     - 0.000
+     - +0.164
+     - 0
+     - 0 (main rules)
+     - 1,746,227 (top level's own, 32,888 of it spares)
 
 Records
 -------
@@ -272,3 +292,5 @@ Records
    clock-trees
    release-1.1
    survivors
+   spares
+   release-1.2

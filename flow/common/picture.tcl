@@ -122,7 +122,7 @@ proc draw {} {
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::fit
 
-  # highlight groups: 2 cyan, 3 magenta, 6 dark magenta, 7 blue
+  # highlight groups: 2 cyan, 3 magenta, 4 red, 6 dark magenta, 7 blue
   foreach inst $::partitions {
     gui::highlight_inst [$inst getName] 7
     set box [$inst getBBox]
@@ -135,6 +135,11 @@ proc draw {} {
   }
   foreach inst $::inner_memories {
     gui::highlight_inst [$inst getName] 2
+  }
+  foreach inst [$::block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      gui::highlight_inst [$inst getName] 4
+    }
   }
   foreach blockage [$::block getBlockages] {
     gui::add_label {*}[centre [$blockage getBBox]] keep-out center white 16
