@@ -270,6 +270,26 @@ estimated from placement. Area is the cells' and macros' area over the core.
      - 0
      - 0 (main rules)
      - 1,746,227 (top level's own, 32,888 of it spares)
+   * - release-1.2
+     - sector
+     - 97edbb7
+     - clean build, release bars, signed off
+     - +0.397
+     - 0.000
+     - +0.106
+     - 0
+     - 0 (main rules)
+     - 737,062 (10,106 of it spares)
+   * - release-1.2
+     - soest_tex
+     - 97edbb7
+     - clean build, release bars, signed off
+     - +0.455
+     - 0.000
+     - +0.164
+     - 0
+     - 0 (main rules; extra rules by hand)
+     - 1,746,227 (top level's own, 32,888 of it spares)
 
 Records
 -------

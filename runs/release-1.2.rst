@@ -167,6 +167,36 @@ Own checks of the record run
      - pass: 44 clusters and 772 cells in the partition, worst distance
        220.7 um; 144 clusters and 2,528 cells at the top, worst 273.2 um
 
+Release run
+-----------
+
+Release 1.2 is commit 97edbb7. On a clean checkout of it beside the
+specification's lock, with an empty build folder, ``make signoff RELEASE=1``
+built both levels to GDS in the same layouts as ``record-1.2`` (DEF sha256
+23ec9949 and e309ec29) and judged each under the release bars against the
+recorded figures, in 47 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS sector: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS soest_tex: 31 passed; not applicable: frozen, rebuilt, faults
+
+``record`` compared 17 figures of the partition and 22 of the top, all
+within their bars, and ``lock`` passed at both levels. The figures and the
+own checks are those of ``record-1.2`` above, again with ``make clock-tree``
+failing on the same six bars and every other own check passing, the spare
+check included. Under the release bars the kit's extra DRC rules are left
+out above 10,000 cells, at both levels.
+
+``make handoff`` then wrote 61 views and the manifest in 11 minutes and
+passed every check: abstracts, Liberty and merged layouts of both levels;
+the spare maps against the final layouts; scan chains (4 of 1,029 to 1,030
+flops a partition, 21 of 544 to 2,752 through the top); the models against
+their blocks, the partition's within 3.1 ps and the top's within 9.7 ps
+(``scan_out[8]`` at the slow corner); each level's 18 worst slacks within
+10 ps of sign-off's; the flat worst slacks within 2 ps of the flat check;
+every input unchanged since its step.
+
 Layout checks outside the release run
 -------------------------------------
 
