@@ -542,8 +542,9 @@ along the partitions' north edges their Metal3 would count against a
 partition's gate in the sign-off antenna check. The router's own antenna
 repair follows on the global routes with a 20% ratio margin. The sign-off
 antenna check, by the technology LEF's rules, passes at both levels (run
-``release-1.1``). The kit's antenna deck, read strictly on the final GDS of
-each level, finds no net at its limit of 200 (run ``release-1.1``). On the
+``record-1.2``). The kit's antenna deck, read strictly on the final GDS of
+each level, finds no net at its limit of 200 (runs ``release-1.1`` and
+``record-1.2``). On the
 top of release 1.0 the worst ratio lay between 195 and 200, on 17 cells, one
 of them near a partition edge (run ``closure``); the ratios of later tops
 were not banded.
@@ -650,9 +651,12 @@ Not checked at block level
        ``release-1.1``).
    * - the kit's extra DRC rules
      - Left out of the release run, as the sign-off command does above
-       10,000 cells. On release 1.1 they ran by hand on the partition's
-       final layout and on the top's with the partitions as black boxes,
-       with no marker (``runs/release-1.1.rst``). Read inside the
+       10,000 cells. On release 1.2 they ran in the partition's own
+       sign-off run with no marker; on the top's GDS a run by hand ended
+       without a result, so they are not checked there
+       (``runs/release-1.2.rst``). On release 1.1 they ran by hand on the
+       partition's final layout and on the top's with the partitions as
+       black boxes, with no marker (``runs/release-1.1.rst``). Read inside the
        partitions, the deck marks 1,024 corners of Metal1 pin shapes off
        the 5 nm grid in each partition's ``RM_IHPSG13_1P_256x64_c2_bm_bist``,
        all in the kit's own layout of that memory; the chip's DRC will meet

@@ -205,5 +205,11 @@ read strictly, as in ``closure``, one thread each: no marker in the
 partition (276 s) or the top (1,697 s). The kit's extra DRC rules on the
 partition ran in its sign-off (above). The same rules on the top's GDS ran
 by ``--only drc`` with ``extra_rules = true`` in a copy of the top's
-configuration, on the ``record-1.2`` build, with the partitions as black
-boxes, since their sign-off report names the GDS.
+configuration, on the ``record-1.2`` build, two parts at a time, started at
+16:25 with the partitions as black boxes, since their sign-off report names
+the GDS. The main rules in two halves and the wells' rules ended with no
+marker (front and back halves by 16:55, wells by 16:38). The extra rules'
+part wrote nothing to its log after it started at 16:33, and by 19:04 it
+and the run had ended without a verdict or a marker file; the cause was not
+found. The kit's extra rules on the top's release 1.2 GDS are therefore not
+checked. Density was not checked at either level.
