@@ -350,12 +350,13 @@ every clock, with derates of 5% early and late on cells and nets.
 Bring-up
 --------
 
-After reset every table counts as not loaded, and events are closed with an
-error flag. The configuration is sent in-band on sector 0's u link before
-the first event: the registers, the geometry words of the sensors in use,
-the pixel table, and last ``TABLES_LOADED`` = 1. Memory BIST is requested
-through the TAP (``MBIST_CTRL``), and afterwards the tables must be loaded
-again.
+After reset every table counts as not loaded until ``TABLES_LOADED`` is
+written with 1, and events are closed with an error flag. ``rst_n`` leaves
+the tables' contents as they are. The configuration is sent in-band on
+sector 0's u link before the first event: the registers, the geometry words
+of the sensors in use, the pixel table, and last ``TABLES_LOADED`` = 1.
+Memory BIST is requested through the TAP (``MBIST_CTRL``), and afterwards the
+tables must be loaded again.
 
 Test modes
 ----------

@@ -193,13 +193,13 @@ Bits 31 to 28 give the word type.
 An event on a link is a header, up to 128 clusters in ascending sensor order,
 and a trailer. Sensors 0 to 31 lie on strip layer 0 and sensors 32 to 63 on
 strip layer 1. Clusters of one sensor are consecutive. Configuration words
-are read only on sector 0's u link, and only outside an event: between a
-trailer and the next header, and also while the link drops words after a
-reset, so that the tables can be loaded before the first event. Elsewhere
-they are dropped and count as protocol errors. A header that arrives inside
-an event ends that event with the protocol-error flag and then waits for
-admission. Words dropped while a link looks for its next header, after a
-reset, an unmask or a skip, raise no error.
+are read only on sector 0's u link, and only outside an event. The link reads
+them between a trailer and the next header, and also while it drops words
+after a reset or a skip, so the tables can be loaded before the first event.
+Elsewhere they are dropped and count as protocol errors. A header that
+arrives inside an event ends that event with the protocol-error flag and then
+waits for admission. Words dropped while a link looks for its next header,
+after a reset, an unmask or a skip, raise no error.
 
 Event admission
 ^^^^^^^^^^^^^^^
@@ -208,18 +208,21 @@ A link that reaches a header stops with the header in its input register and
 ``*_ready`` low. The top admits an event when every link of every unmasked
 sector holds a header, and every such header carries the same event number.
 If the numbers differ, each link whose number is older than the newest (by
-12-bit serial-number comparison) drops its header and every word up to its
+12-bit serial-number comparison) drops its header and the words up to its
 next header. The newest then stands, and ``SKIPPED`` counts the round. A
 masked sector's links take and drop every word and do not join admission.
 After a reset, and when a sector is unmasked, its links drop words up to the
-next header. Sector 0 can't be masked, because its u link carries
+next header. Sector 0's u link reads configuration words meanwhile
+(`Strip link words`_). Sector 0 can't be masked, because its u link carries
 configuration.
 
 Cluster limits
 ^^^^^^^^^^^^^^
 
-A sensor side keeps its first 16 clusters and an event side its first 128.
-Further clusters are dropped and set the overflow flag of the sector trailer.
+A sensor side keeps its first 16 clusters and an event side its first 128
+kept clusters. Further clusters are dropped and set the overflow flag of the
+sector trailer. Clusters dropped for their sensor's limit or their order do
+not count.
 
 Track words
 -----------
@@ -236,7 +239,8 @@ Track words
      - last track of the event
    * - ``[50]``
      - empty: the event has no tracks, and this word carries none (with
-       ``[51]`` set)
+       ``[51]`` set). It is never counted as a stored track, and counts in
+       ``LATE_TRACKS`` when its event is closed.
    * - ``[49:45]``
      - track index, 0 to 31
    * - ``[44:33]``
@@ -438,6 +442,10 @@ Writes to 0x0001, 0x0100 to 0x01FF and 0x1000 to 0x17FF are passed to every
 sector on the ``cfg_*`` bus, and a sector keeps the geometry words whose
 bits 10 and 9 equal its ``sector_id``.
 
+Each sector holds one low half for its geometry words and the top one for the
+pixel table. A write with h = 1 writes its own word w with the last low half
+held there.
+
 Geometry and pixel tables
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -498,13 +506,14 @@ names select ``BYPASS``. The TAP has no boundary-scan register.
      - 17
      - ``[0]`` running, ``[1]`` done, ``[2]`` any failure, ``[14:3]``
        sector S's u bank, v bank and geometry table at ``3+3S`` to ``5+3S``,
-       ``[15]`` track store, ``[16]`` pixel table
+       ``[15]`` track store, ``[16]`` pixel table. A stopped run shows
+       running 0, done 0 and no failure.
    * - 0110
      - ``STATUS``
      - 64
      - counters (below), from a snapshot taken when the instruction is
-       loaded in Update-IR. Capture-DR must follow at least four TCK
-       cycles later.
+       loaded in Update-IR. Capture-DR may follow Update-IR after one
+       Run-Test/Idle cycle at the least.
    * - 1111
      - ``BYPASS``
      - 1
@@ -570,14 +579,24 @@ Where requests meet
    * - memory BIST against traffic
      - A request stops admission. Links finish the admitted event, every
        event drains, then every ``*_ready`` and the track port's ready are
-       held low while BIST runs. The tables count as not loaded afterwards,
-       and the track store is emptied.
+       held low while BIST runs. The track store is emptied.
+
+       A BIST request and configuration writes meet in either order. A table
+       word written before the run may be overwritten by it.
+       ``TABLES_LOADED`` is cleared when the run ends, and writes after that
+       stand.
    * - ``rst_n`` alone
-     - Every ``clk`` register is cleared at once. Each ``strip*_ready`` and
-       ``roi_valid`` is low from the assertion until the first rising edge
-       after release plus two. Links then drop words up to their next
-       header. ``trk_ready`` falls within three ``trk_clk`` edges of the
-       assertion, and tracks in the FIFO are discarded.
+     - Events in flight and stored tracks are discarded at once, and the
+       registers of the configuration map take their reset values. Each
+       ``strip*_ready`` and ``roi_valid`` is low from the assertion until the
+       first rising edge after release plus two. Links then drop words up to
+       their next header. ``trk_ready`` falls within three ``trk_clk`` edges
+       of the assertion, and tracks in the FIFO are discarded.
+
+       ``rst_n`` leaves the tables' contents as they are. They count as not
+       loaded until ``TABLES_LOADED`` is written with 1.
+
+       A held low half is kept.
    * - ``trk_rst_n`` alone
      - The track FIFO's write side is cleared at once and ``trk_ready`` is
        low. The read side discards the FIFO's contents within three ``clk``

@@ -50,10 +50,11 @@ admits or skips it (:doc:`interface`, event admission). After admission
 the link writes clusters into its bank until the trailer. Per side and
 event, a cluster past the 16th of its sensor or the 128th of the event is
 dropped and sets the side's overflow flag. A cluster whose sensor is lower
-than its predecessor's, a trailer whose number differs from the header's,
-a reserved type, and a cluster or trailer outside an event are dropped and
-set the protocol-error flag of the event (outside an event, of the next
-one) and count in ``STATUS``.
+than its predecessor's, a reserved type, and a cluster or trailer outside an
+event are dropped and set the protocol-error flag of the event (outside an
+event, of the link's next admitted event, also after a skip or a mask) and
+count in ``STATUS``. A trailer whose number differs from the header's ends
+the event with the protocol-error flag.
 
 Each side keeps a sensor list for the event: for each sensor that has
 clusters, its number, first bank address and count. The engine reads both
@@ -130,9 +131,11 @@ Track receive and store
 
 Track words cross into ``clk`` through a FIFO of eight words with Gray-coded
 pointers. The store has eight event slots of 32 tracks. Track ``i`` of event
-``e`` is stored at address ``32*(e mod 8) + i``. A track is dropped and counted as late when its event
-is closed. When its slot holds an older event it waits. Closing an event
-frees its slot and every slot held by an event older than it.
+``e`` is stored at address ``32*(e mod 8) + i``. A track is dropped and
+counted as late when its event is closed. When its slot holds an older event
+it waits. An event's slot, and every slot held by an older event, is freed
+once the refit has read the event's tracks (at once for an event closed with
+an error).
 
 Matching
 ^^^^^^^^
@@ -200,7 +203,8 @@ half-widths of ``ROI_WINDOW[p]``:
 Event closing
 ^^^^^^^^^^^^^
 
-An event is closed when its ROIs and trailer have left, or with an error:
+An event is closed when the refit takes it, either with complete tracks or
+with an error. The outcome of an error is as follows:
 
 .. list-table::
    :header-rows: 1
@@ -312,9 +316,10 @@ running 0 and done 1, with the failure bit of each memory.
 Each engine makes ten accesses to each of the 256 words, so a complete run
 holds every strip ready low for 2569 cycles of ``clk``. Of these, 2560 are
 accesses, and 9 are the engines' entry and exit and the sectors' start and
-done registers. The hold adds 4 cycles before the engines start and 16
-cycles of settling after the last one has finished, so ``trk_ready`` is low
-for 2589 cycles, give or take a cycle of its synchronizer.
+done registers. The hold adds 4 cycles before the engines start, 16 cycles
+of settling after the last one has finished and one cycle of release, so
+``trk_ready`` is low for 2590 cycles, give or take a cycle of its
+synchronizer.
 
 A withdrawn request or ``jtag_trst_n`` stops BIST at its next safe cycle. The
 partition clock gate stays on during BIST, also in a masked sector.
