@@ -221,7 +221,8 @@ module jtag_tap (
     end
   end
 
-  sync_bit u_bist_sync (
+  // resets high, so that top_mbist takes a request standing across rst_n as served
+  sync_bit #(.RESET_VALUE(1'b1)) u_bist_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (request),

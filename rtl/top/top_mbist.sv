@@ -64,11 +64,13 @@ module top_mbist (
   // sequencer
   // pipeline_empty is trusted only after admission_stop has had four cycles to reach config_decode.
   // the sector engines are not visible until done, so settling waits 16 cycles for their exit guards.
+  // request_seen resets high, as does the request's synchronizer in jtag_tap, because the TAP's request
+  // outlives rst_n. a level that stands at the release counts as served, and only a new rise starts a run.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state             <= IDLE;
       wait_count        <= 4'd0;
-      request_seen      <= 1'b0;
+      request_seen      <= 1'b1;
       request_pending   <= 1'b0;
       admission_stop    <= 1'b0;
       traffic_hold      <= 1'b0;
