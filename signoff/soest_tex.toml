@@ -63,8 +63,8 @@ reason = "track FIFO: Gray-coded pointers, the reset flush request and acknowled
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_jtag_tap.request", "u_jtag_tap.snapshot_request", "u_jtag_tap.snapshot_ack"]
-reason = "TAP: the BIST request level and the snapshot request and acknowledge toggles, each through two stages"
+from = ["u_jtag_tap.request", "u_jtag_tap.snapshot_request", "u_jtag_tap.snapshot_ack", "u_jtag_tap.renewal", "u_jtag_tap.u_renewal_sync.stage[1]"]
+reason = "TAP: the BIST request level, the snapshot request and acknowledge toggles, and the snapshot renewal by rst_n with its return, each through two stages"
 
 [[crossing]]
 scheme = "qualified"
@@ -76,7 +76,7 @@ reason = "FIFO words are written a write-pointer step before the Gray pointer th
 scheme = "qualified"
 from = ["u_jtag_tap.mbist_snapshot", "u_jtag_tap.status_snapshot"]
 to = ["u_jtag_tap.dr_shift"]
-reason = "snapshots are held from the clk side's acknowledge, which the TAP sees through its synchronizer before Capture-DR"
+reason = "snapshots load only between the TAP's request toggle and the clk side's acknowledge, which rst_n does not reset, and Capture-DR takes them only once the synchronized acknowledge matches the request and no renewal by rst_n is pending"
 
 [[crossing]]
 scheme = "reset"

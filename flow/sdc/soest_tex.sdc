@@ -154,8 +154,8 @@ foreach {launch capture} {trk_clk clk clk trk_clk} {
 
 foreach {launch capture} {jtag_tck clk clk jtag_tck} {
   set captures [crossing_captures $capture]
-  # the TAP hands its requests and acknowledges through synchronizers, and reads the status snapshot only
-  # once the acknowledge is back and the snapshot is held, so these paths need a bound and no more
+  # the TAP's requests, its acknowledge and the renewal by rst_n cross through synchronizers, and the
+  # snapshot loads only while the TAP waits for the acknowledge, so these paths need a bound and no more
   set_max_delay $bound -ignore_clock_latency -from [get_clocks $launch] -to $captures
   # the two clocks are asynchronous, so no edge pairs up for hold
   set_false_path -hold -from [get_clocks $launch] -to $captures

@@ -126,32 +126,25 @@ module jtag_tap (
   // snapshot on the core clock
   logic        request_core;
   logic        snapshot_ack;
-  logic        snapshot_fresh;
   logic        snapshot_enable;
   logic        snapshot_clk;
   logic [63:0] status_snapshot;
   logic [16:0] mbist_snapshot;
 
+  // this side of the handshake has no reset, because rst_n must not move the acknowledge while the test
+  // clock side reads. from any start it agrees with the request within three clk edges.
   sync_bit u_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (snapshot_request),
     .q     (request_core)
   );
 
-  // the snapshot registers have no reset, so the first cycle after rst_n takes the cleared counters,
-  // whichever way the request toggle stands
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      snapshot_ack   <= 1'b0;
-      snapshot_fresh <= 1'b1;
-    end else begin
-      snapshot_ack   <= request_core;
-      snapshot_fresh <= 1'b0;
-    end
+  always_ff @(posedge clk) begin
+    snapshot_ack <= request_core;
   end
 
-  assign snapshot_enable = (request_core ^ snapshot_ack) | snapshot_fresh;
+  assign snapshot_enable = request_core ^ snapshot_ack;
 
   clock_gate u_snapshot_gate (
     .clk         (clk),
@@ -165,8 +158,29 @@ module jtag_tap (
     mbist_snapshot  <= mbist_status;
   end
 
-  // the snapshot is read on the test clock only once its acknowledge is back, and as zeros before
+  // renewal by rst_n, held until the test clock side has seen it
+  logic renewal;
+  logic renewal_ack;
+  logic renewal_tck;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      renewal <= 1'b1;
+    end else if (renewal_ack) begin
+      renewal <= 1'b0;
+    end
+  end
+
+  sync_bit u_renewal_ack_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (renewal_tck),
+    .q     (renewal_ack)
+  );
+
+  // readiness on the test clock
   logic ack_tck;
+  logic snapshot_cleared;
   logic snapshot_ready;
 
   sync_bit u_ack_sync (
@@ -176,7 +190,27 @@ module jtag_tap (
     .q     (ack_tck)
   );
 
-  assign snapshot_ready = (ack_tck == snapshot_request);
+  sync_bit u_renewal_sync (
+    .clk   (jtag_tck),
+    .rst_n (tck_rst_n),
+    .d     (renewal),
+    .q     (renewal_tck)
+  );
+
+  // the held snapshot predates rst_n, so it reads as zeros, the cleared values, until a snapshot
+  // instruction is loaded after the renewal has gone
+  always_ff @(posedge jtag_tck or negedge tck_rst_n) begin
+    if (!tck_rst_n) begin
+      snapshot_cleared <= 1'b1;
+    end else if (renewal_tck) begin
+      snapshot_cleared <= 1'b1;
+    end else if (state == UPDATE_IR && (ir_shift == STATUS || ir_shift == MBIST_STAT)) begin
+      snapshot_cleared <= 1'b0;
+    end
+  end
+
+  // the snapshot is read only once its acknowledge is back, and as zeros before
+  assign snapshot_ready = (ack_tck == snapshot_request) & ~snapshot_cleared & ~renewal_tck;
 
   // data registers share one shift register, entered at the selected length
   logic [63:0] dr_shift;
