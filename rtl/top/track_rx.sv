@@ -67,6 +67,7 @@ module track_rx (
   logic        stage_free;
   logic        accept;
   logic        claim;
+  logic [4:0]  track_position;
 
   // write stage
   logic        stage_valid;
@@ -74,6 +75,7 @@ module track_rx (
   logic [11:0] stage_event;
   logic        stage_last;
   logic [4:0]  stage_index;
+  logic [4:0]  stage_position;
   logic [44:0] stage_track;
   logic        stage_done;
 
@@ -87,6 +89,11 @@ module track_rx (
   assign accept      = fifo_valid & ~late & (slot_hit | slot_free) & stage_free;
   assign claim       = accept & slot_free;
   assign fifo_ready  = accept | (fifo_valid & late);
+
+  // tracks are written in arrival order within their slot, so the first count words are the event's
+  // own also after a track was lost. The stored word keeps its index.
+  assign track_position = claim ? 5'd0
+                        : slot_count[6*track_slot +: 5] + 5'(stage_done & stage_write & (stage_event[2:0] == track_slot));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -132,15 +139,16 @@ module track_rx (
   );
 
   always_ff @(posedge stage_clk) begin
-    stage_write <= ~fifo_data[50];
-    stage_event <= track_event;
-    stage_last  <= fifo_data[51];
-    stage_index <= fifo_data[49:45];
-    stage_track <= fifo_data[44:0];
+    stage_write    <= ~fifo_data[50];
+    stage_event    <= track_event;
+    stage_last     <= fifo_data[51];
+    stage_index    <= fifo_data[49:45];
+    stage_position <= track_position;
+    stage_track    <= fifo_data[44:0];
   end
 
   assign st_wr_valid = stage_valid & stage_write;
-  assign st_wr_addr  = {stage_event[2:0], stage_index};
+  assign st_wr_addr  = {stage_event[2:0], stage_position};
   assign st_wr_data  = {stage_event[5:0], stage_last, stage_index, stage_track};
 
   // slots
