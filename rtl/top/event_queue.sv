@@ -11,7 +11,10 @@ module event_queue #(
   input  logic        pop,
   output logic        assign_valid,
   output logic [11:0] assign_event,
-  input  logic        assign_take
+  input  logic        assign_take,
+  input  logic        free,
+  output logic        oldest_valid,
+  output logic [11:0] oldest_event
 );
 
   localparam int PW = $clog2(DEPTH);
@@ -19,21 +22,26 @@ module event_queue #(
   logic [PW:0] write_pointer;
   logic [PW:0] read_pointer;
   logic [PW:0] assign_pointer;
+  logic [PW:0] free_pointer;
   logic        full;
   logic [11:0] entry [DEPTH];
 
-  // an event pushed into a full queue is lost, so admission must stay within DEPTH events
-  assign full         = (write_pointer[PW-1:0] == read_pointer[PW-1:0]) & (write_pointer[PW] != read_pointer[PW]);
+  // an event pushed into a full queue is lost, so admission must stay within DEPTH events. An entry
+  // stays until its event's track slot is freed, which comes after the pop.
+  assign full         = (write_pointer[PW-1:0] == free_pointer[PW-1:0]) & (write_pointer[PW] != free_pointer[PW]);
   assign head_valid   = write_pointer != read_pointer;
   assign head_event   = entry[read_pointer[PW-1:0]];
   assign assign_valid = write_pointer != assign_pointer;
   assign assign_event = entry[assign_pointer[PW-1:0]];
+  assign oldest_valid = write_pointer != free_pointer;
+  assign oldest_event = entry[free_pointer[PW-1:0]];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer  <= '0;
       read_pointer   <= '0;
       assign_pointer <= '0;
+      free_pointer   <= '0;
     end else begin
       if (push & ~full) begin
         write_pointer <= write_pointer + 1'b1;
@@ -43,6 +51,9 @@ module event_queue #(
       end
       if (assign_take) begin
         assign_pointer <= assign_pointer + 1'b1;
+      end
+      if (free) begin
+        free_pointer <= free_pointer + 1'b1;
       end
     end
   end

@@ -13,6 +13,9 @@ module point_merge (
   output logic         assign_valid,
   output logic [11:0]  assign_event,
   input  logic         assign_take,
+  input  logic         free_valid,
+  output logic         oldest_valid,
+  output logic [11:0]  oldest_event,
   input  logic         match_ready,
   input  logic         match_open,
   input  logic         match_end_ok,
@@ -82,7 +85,10 @@ module point_merge (
     .pop          (pop_event),
     .assign_valid (assign_valid),
     .assign_event (assign_event),
-    .assign_take  (assign_take)
+    .assign_take  (assign_take),
+    .free         (free_valid),
+    .oldest_valid (oldest_valid),
+    .oldest_event (oldest_event)
   );
 
   // event state

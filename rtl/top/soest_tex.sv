@@ -340,6 +340,9 @@ module soest_tex (
   logic        assign_valid;
   logic [11:0] assign_event;
   logic        assign_take;
+  logic        free_valid;
+  logic        oldest_valid;
+  logic [11:0] oldest_event;
   logic        match_ready;
   logic        match_open;
   logic        match_end_ok;
@@ -373,6 +376,9 @@ module soest_tex (
     .assign_valid         (assign_valid),
     .assign_event         (assign_event),
     .assign_take          (assign_take),
+    .free_valid           (free_valid),
+    .oldest_valid         (oldest_valid),
+    .oldest_event         (oldest_event),
     .match_ready          (match_ready),
     .match_open           (match_open),
     .match_end_ok         (match_end_ok),
@@ -409,7 +415,6 @@ module soest_tex (
   logic [44:0] commit_track;
   logic        close_valid;
   logic [11:0] close_event;
-  logic        free_valid;
   logic [11:0] free_event;
 
   track_rx u_track_rx (
@@ -439,6 +444,8 @@ module soest_tex (
     .close_event   (close_event),
     .free_valid    (free_valid),
     .free_event    (free_event),
+    .oldest_valid  (oldest_valid),
+    .oldest_event  (oldest_event),
     .late_track    (late_track),
     .track_stored  (track_stored)
   );

@@ -25,6 +25,8 @@ module track_rx (
   input  logic [11:0] close_event,
   input  logic        free_valid,
   input  logic [11:0] free_event,
+  input  logic        oldest_valid,
+  input  logic [11:0] oldest_event,
   output logic        late_track,
   output logic        track_stored
 );
@@ -59,8 +61,8 @@ module track_rx (
   // decision on the fifo head
   logic [11:0] track_event;
   logic [2:0]  track_slot;
-  logic        closed_any;
-  logic [11:0] last_closed;
+  logic        finished_any;
+  logic [11:0] last_finished;
   logic        late;
   logic        slot_hit;
   logic        slot_free;
@@ -68,6 +70,13 @@ module track_rx (
   logic        accept;
   logic        claim;
   logic [4:0]  track_position;
+
+  // oldest admitted event not yet freed
+  logic        floor_valid;
+  logic [11:0] floor_event;
+  logic [11:0] floor_before;
+  logic        floor_ahead;
+  logic        finish_load;
 
   // write stage
   logic        stage_valid;
@@ -81,7 +90,7 @@ module track_rx (
 
   assign track_event = fifo_data[63:52];
   assign track_slot  = track_event[2:0];
-  assign late        = closed_any & ~newer(track_event, last_closed);
+  assign late        = finished_any & ~newer(track_event, last_finished);
   assign slot_hit    = slot_valid[track_slot] & (event_of[track_slot] == track_event);
   assign slot_free   = ~slot_valid[track_slot];
   assign stage_done  = stage_valid & (~stage_write | st_wr_ready);
@@ -97,12 +106,12 @@ module track_rx (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      closed_any  <= 1'b0;
-      late_track  <= 1'b0;
-      stage_valid <= 1'b0;
+      finished_any <= 1'b0;
+      late_track   <= 1'b0;
+      stage_valid  <= 1'b0;
     end else begin
-      if (close_valid) begin
-        closed_any <= 1'b1;
+      if (finish_load) begin
+        finished_any <= 1'b1;
       end
       late_track <= fifo_valid & late;
       // a track taken but not yet written when BIST empties the store goes with the store's contents
@@ -116,17 +125,46 @@ module track_rx (
     end
   end
 
-  logic closed_clk;
+  // every event older than the oldest admitted one not yet freed is finished, because admission
+  // never goes back. The copy lags a cycle, which only delays a release.
+  logic floor_clk;
 
-  clock_gate u_closed_gate (
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      floor_valid <= 1'b0;
+    end else begin
+      floor_valid <= oldest_valid;
+    end
+  end
+
+  clock_gate u_floor_gate (
     .clk         (clk),
-    .enable      (close_valid),
+    .enable      (oldest_valid),
     .test_enable (scan_en),
-    .gated_clk   (closed_clk)
+    .gated_clk   (floor_clk)
   );
 
-  always_ff @(posedge closed_clk) begin
-    last_closed <= close_event;
+  always_ff @(posedge floor_clk) begin
+    floor_event <= oldest_event;
+  end
+
+  assign floor_before = floor_event - 12'd1;
+  assign floor_ahead  = floor_valid & (~finished_any | newer(floor_before, last_finished));
+  assign finish_load  = close_valid | floor_ahead;
+
+  // newest finished event: closed, or passed over by admission
+  logic finished_clk;
+
+  clock_gate u_finished_gate (
+    .clk         (clk),
+    .enable      (finish_load),
+    .test_enable (scan_en),
+    .gated_clk   (finished_clk)
+  );
+
+  // a closed event is not yet freed, so it is never older than the floor
+  always_ff @(posedge finished_clk) begin
+    last_finished <= close_valid ? close_event : floor_before;
   end
 
   logic stage_clk;
@@ -174,7 +212,8 @@ module track_rx (
     logic        event_clk;
     logic        count_clk;
 
-    assign release_slot = store_clear | (free_valid & valid_q & ~newer(event_q, free_event));
+    assign release_slot = store_clear | (free_valid & valid_q & ~newer(event_q, free_event))
+                        | (floor_valid & valid_q & newer(floor_event, event_q));
     assign claim_here   = claim & (track_slot == 3'(i));
     assign commit_here  = commit & (commit_slot == 3'(i));
     assign count_next   = count_q + {5'b0, stage_write};
