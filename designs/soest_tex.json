@@ -108,7 +108,11 @@
       "+test=bist",
       "+test=reset",
       "+test=stall",
-      "+test=backlog"
+      "+test=backlog",
+      "+test=packet_reset",
+      "+test=skip_run",
+      "+test=bist_reset",
+      "+test=track_reset"
     ]
   },
   "spec": "doc/specification.rst",
