@@ -300,7 +300,7 @@ ci-flow: synth-sector place-sector equiv-sector check-floorplan check-floorplan-
 ci-spares: $(SECTOR)/final.def
 	$(MAKE) --no-print-directory check-spares-sector check-spares-selftest
 CI_CHECKS := ci-flow check-gating-sector check-gating-selftest scan-flush-sector scan-flush-selftest xprop-sector \
-  bist-phases bist-phases-selftest \
+  bist-phases bist-phases-selftest snapshot-hold \
   xprop-selftest ci-early-sector ci-early-top ci-function-sector ci-function-top survivors-selftest survivors ci-spares
 ci: $(CI_CHECKS)
 	@echo "$(words $(CI_CHECKS)) passed, 0 failed"

@@ -142,4 +142,11 @@ bist-phases-selftest: $(TOP_RTL_ALL) $(SECTOR_RTL_ALL) $(TOP_BENCH)
 	  $(patsubst rtl/top/track_rx.sv,$(BIST_SELFTEST)/track_rx.sv,$(TOP_RTL_SIM)) $(TOP_BENCH),\
 	  +test=bist +trk_phase_ps=5000,BENCH FAIL 4 tracks stored after the third memory BIST)
 
-.PHONY: bist-phases bist-phases-selftest scan-flush-sector scan-flush-top scan-flush-selftest xprop-sector xprop-top xprop-selftest
+# rst_n falling and rising within a clk cycle of a STATUS capture, with the snapshot registers watched from inside the
+# TAP, so the run needs the RTL
+SNAPSHOT_BENCH := tests/snapshot/soest_tex_snapshot_tb.sv tests/snapshot/snapshot_hold.sv
+
+snapshot-hold: $(TOP_RTL_ALL) $(SECTOR_RTL_ALL) $(SNAPSHOT_BENCH)
+	$(call bench,$(TESTS)/snapshot,rtl,soest_tex_snapshot_tb,$(TOP_MODELS) $(TOP_RTL_SIM) $(SNAPSHOT_BENCH))
+
+.PHONY: snapshot-hold bist-phases bist-phases-selftest scan-flush-sector scan-flush-top scan-flush-selftest xprop-sector xprop-top xprop-selftest
