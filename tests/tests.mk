@@ -24,7 +24,7 @@ mkdir -p $1
 printf '%s\n' $4 > $1/$2.f
 $(call simulate,$1/$2.f,$3,$1/$2.log,$5) || { tail -n 30 $1/$2.log; exit 1; }
 grep -q "^BENCH PASS" $1/$2.log || { tail -n 30 $1/$2.log; exit 1; }
-grep -h "^scan: .*flushed\|^xprop: .*known" $1/$2.log | sed 's|^|$2: |'
+grep -h "^scan: .*flushed\|^xprop: .*known\|^snapshot: .*changes" $1/$2.log | sed 's|^|$2: |'
 endef
 
 # $(call bench_fails,folder,name,bench top,files,run arguments,expected line): a run that must fail as stated
