@@ -43,6 +43,13 @@
     "active": "low",
     "sync": false
   },
+  "more_resets": [
+    {
+      "port": "packet_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "sector_tb",
     "files": [

@@ -1,6 +1,7 @@
 module link_rx (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        packet_rst_n,
   input  logic        scan_en,
   input  logic        config_link,
   input  logic        masked,
@@ -37,6 +38,7 @@ module link_rx (
   logic [31:0] in_data;
   logic        in_is_data;
   logic        expect_data;
+  logic        address_forwarded;
   logic        forward;
   logic        ready;
   logic        load;
@@ -224,6 +226,7 @@ module link_rx (
   logic ready_next;
   logic forward_next;
   logic expect_data_next;
+  logic address_forwarded_next;
   logic hdr_valid_next;
 
   always_comb begin
@@ -238,41 +241,54 @@ module link_rx (
     end
   end
 
-  assign forward_next     = load ? (config_link & ~in_event_next & ((port_type == TYPE_CONFIG) | expect_data))
-                                 : (forward & ~consume);
-  assign expect_data_next = load ? (~expect_data & (port_type == TYPE_CONFIG)) : (expect_data & ~masked);
+  // a data word goes up only behind an address that this link forwarded since rst_n
+  assign forward_next           = load ? (expect_data ? address_forwarded
+                                                      : (config_link & ~in_event_next & (port_type == TYPE_CONFIG)))
+                                       : (forward & ~consume);
+  assign expect_data_next       = load ? (~expect_data & (port_type == TYPE_CONFIG)) : (expect_data & ~masked);
+  assign address_forwarded_next = load ? (forward_next & ~expect_data) : address_forwarded;
   // the offer drops in the cycle after the top answers, one cycle before the captured admit acts
-  assign hdr_valid_next   = offerable & ~consume & ~offer_answered;
+  assign hdr_valid_next         = offerable & ~consume & ~offer_answered;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ready          <= 1'b0;
-      in_valid       <= 1'b0;
-      expect_data    <= 1'b0;
-      forward        <= 1'b0;
-      hdr_valid      <= 1'b0;
-      in_event       <= 1'b0;
-      resync         <= 1'b1;
-      tables_missing <= 1'b0;
-      overflow       <= 1'b0;
-      protocol_error <= 1'b0;
-      error_pending  <= 1'b0;
-      write_half     <= 1'b0;
-      halves_used    <= 2'd0;
+      ready             <= 1'b0;
+      in_valid          <= 1'b0;
+      address_forwarded <= 1'b0;
+      forward           <= 1'b0;
+      hdr_valid         <= 1'b0;
+      in_event          <= 1'b0;
+      resync            <= 1'b1;
+      tables_missing    <= 1'b0;
+      overflow          <= 1'b0;
+      protocol_error    <= 1'b0;
+      error_pending     <= 1'b0;
+      write_half        <= 1'b0;
+      halves_used       <= 2'd0;
     end else begin
-      ready          <= ready_next;
-      in_valid       <= load | (in_valid & ~consume);
-      expect_data    <= expect_data_next;
-      forward        <= forward_next;
-      hdr_valid      <= hdr_valid_next;
-      in_event       <= in_event_next;
-      resync         <= resync_next;
-      tables_missing <= tables_missing_next;
-      overflow       <= overflow_next;
-      protocol_error <= protocol_error_next;
-      error_pending  <= error_pending_next;
-      write_half     <= write_half_next;
-      halves_used    <= halves_used + {1'b0, event_start} - {1'b0, event_done};
+      ready             <= ready_next;
+      in_valid          <= load | (in_valid & ~consume);
+      address_forwarded <= address_forwarded_next;
+      forward           <= forward_next;
+      hdr_valid         <= hdr_valid_next;
+      in_event          <= in_event_next;
+      resync            <= resync_next;
+      tables_missing    <= tables_missing_next;
+      overflow          <= overflow_next;
+      protocol_error    <= protocol_error_next;
+      error_pending     <= error_pending_next;
+      write_half        <= write_half_next;
+      halves_used       <= halves_used + {1'b0, event_start} - {1'b0, event_done};
+    end
+  end
+
+  // expect_data is kept through rst_n alone, because the source may not withdraw a data word whose address
+  // the link took before the reset. That word is still framed as data, and dropped since address_forwarded is clear.
+  always_ff @(posedge clk or negedge packet_rst_n) begin
+    if (!packet_rst_n) begin
+      expect_data <= 1'b0;
+    end else begin
+      expect_data <= expect_data_next;
     end
   end
 

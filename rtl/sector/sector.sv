@@ -3,6 +3,7 @@ module sector #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        packet_rst_n,
   input  logic [1:0]  sector_id,
   input  logic        masked,
   input  logic        strip_u_valid,
@@ -157,6 +158,7 @@ module sector #(
   link_rx u_link_u (
     .clk              (clk),
     .rst_n            (rst_n),
+    .packet_rst_n     (packet_rst_n),
     .scan_en          (scan_en),
     .config_link      (sector_number == 2'd0),
     .masked           (masked_q),
@@ -186,6 +188,7 @@ module sector #(
   link_rx u_link_v (
     .clk              (clk),
     .rst_n            (rst_n),
+    .packet_rst_n     (packet_rst_n),
     .scan_en          (scan_en),
     .config_link      (1'b0),
     .masked           (masked_q),

@@ -47,6 +47,7 @@ module soest_tex (
   // resets
   logic       core_rst_n;
   logic       track_rst_n;
+  logic       packet_rst_n;
   logic [3:0] sector_rst_n;
 
   reset_sync u_core_reset (
@@ -61,6 +62,14 @@ module soest_tex (
     .rst_n_in  (trk_rst_n),
     .scan_mode (scan_mode),
     .rst_n_out (track_rst_n)
+  );
+
+  // the links' place in a configuration packet is cleared only when rst_n and trk_rst_n are low together
+  reset_sync u_packet_reset (
+    .clk       (clk),
+    .rst_n_in  (rst_n | trk_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (packet_rst_n)
   );
 
   // one synchronizer beside each sector, so the partition enters reset at once and leaves on an edge
@@ -101,6 +110,7 @@ module soest_tex (
   sector u_sector0 (
     .clk               (clk),
     .rst_n             (sector_rst_n[0]),
+    .packet_rst_n      (packet_rst_n),
     .sector_id         (2'd0),
     .masked            (sector_mask[0]),
     .strip_u_valid     (strip0_u_valid),
@@ -140,6 +150,7 @@ module soest_tex (
   sector u_sector1 (
     .clk               (clk),
     .rst_n             (sector_rst_n[1]),
+    .packet_rst_n      (packet_rst_n),
     .sector_id         (2'd1),
     .masked            (sector_mask[1]),
     .strip_u_valid     (strip1_u_valid),
@@ -179,6 +190,7 @@ module soest_tex (
   sector u_sector2 (
     .clk               (clk),
     .rst_n             (sector_rst_n[2]),
+    .packet_rst_n      (packet_rst_n),
     .sector_id         (2'd2),
     .masked            (sector_mask[2]),
     .strip_u_valid     (strip2_u_valid),
@@ -218,6 +230,7 @@ module soest_tex (
   sector u_sector3 (
     .clk               (clk),
     .rst_n             (sector_rst_n[3]),
+    .packet_rst_n      (packet_rst_n),
     .sector_id         (2'd3),
     .masked            (sector_mask[3]),
     .strip_u_valid     (strip3_u_valid),

@@ -37,6 +37,7 @@ module sector_scan_tb;
   sector dut (
     .clk               (clk),
     .rst_n             (rst_n),
+    .packet_rst_n      (rst_n),
     .sector_id         (2'd0),
     .masked            (1'b0),
     .strip_u_valid     (1'b0),

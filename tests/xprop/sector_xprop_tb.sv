@@ -34,6 +34,7 @@ module sector_xprop_tb;
   sector dut (
     .clk               (clk),
     .rst_n             (rst_n),
+    .packet_rst_n      (rst_n),
     .sector_id         (2'd0),
     .masked            (1'b0),
     .strip_u_valid     (1'b1),
