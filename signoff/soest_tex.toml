@@ -94,6 +94,13 @@ reason = "track-port reset, asserted asynchronously and released through two sta
 
 [[crossing]]
 scheme = "reset"
+from = ["rst_n", "trk_rst_n"]
+to = ["u_packet_reset.stage"]
+modes = ["func", "bist"]
+reason = "packet framing reset, asserted asynchronously when rst_n and trk_rst_n are both low and released through two stages on clk"
+
+[[crossing]]
+scheme = "reset"
 from = ["jtag_trst_n"]
 to = ["u_jtag_tap.u_tck_reset.stage"]
 reason = "TAP reset, asserted asynchronously and released through two stages on jtag_tck"

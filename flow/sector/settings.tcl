@@ -23,7 +23,7 @@ set v_bank_share 0.6
 set pin_layers_horizontal {Metal3}
 set pin_layers_vertical {Metal2 Metal4}
 set south_pins {strip_u_* strip_v_*}
-set north_pins {clk rst_n sector_id* masked evt_admit u_hdr_* v_hdr_* pt_* cfg_* cfg_up_* ecc_* bist_*}
+set north_pins {clk rst_n packet_rst_n sector_id* masked evt_admit u_hdr_* v_hdr_* pt_* cfg_* cfg_up_* ecc_* bist_*}
 set west_pins {scan_*}
 
 # power grid
