@@ -344,8 +344,9 @@ With 416,437 um2 of cells and 285,714 um2 of SRAM this gives a core of
 that its pins face north into the pairing engine, with the strip pins on the
 south edge beside it. The v bank lies above the engine with its pins facing
 south, and the geometry table along the north edge with its pins facing
-south, beside the point, configuration and admission pins. Scan pins are on
-the west edge. Macros are flush with the core edge or at least 40 um apart.
+south, beside the point, configuration, admission and reset pins. Scan pins
+are on the west edge. Macros are flush with the core edge or at least 40 um
+apart.
 
 The grid has Metal1 rails, Metal5 straps over each SRAM that cross its Metal4
 supply pins, and TopMetal1 straps, which are also the partition's VDD and VSS

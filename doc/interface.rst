@@ -112,6 +112,11 @@ partition combinationally.
    * - ``clk``, ``rst_n``
      - in
      - clock, and reset asserted asynchronously and released on a clock edge
+   * - ``packet_rst_n``
+     - in
+     - reset of the links' place in a configuration packet, asserted
+       asynchronously and released on a clock edge, and asserted only while
+       the top's ``rst_n`` and ``trk_rst_n`` are both low
    * - ``sector_id[1:0]``
      - in
      - tied at the top level
@@ -240,7 +245,7 @@ Track words
    * - ``[50]``
      - empty: the event has no tracks, and this word carries none (with
        ``[51]`` set). It is never counted as a stored track, and counts in
-       ``LATE_TRACKS`` when its event is closed.
+       ``LATE_TRACKS`` when its event is closed or counts as closed.
    * - ``[49:45]``
      - track index, 0 to 31
    * - ``[44:33]``
@@ -254,10 +259,12 @@ Track words
 
 The sender gives an event's tracks in index order from 0, and flags the
 final one. An event's tracks are complete when the word flagged last has been
-stored and the number of stored tracks equals its index plus one. A track of
-an event that is already closed is dropped and counted in ``LATE_TRACKS``. A
-track whose event slot is still held by an event eight or more numbers older
-waits in the FIFO, and ``trk_ready`` then falls once the FIFO is full.
+stored and the number of stored tracks equals its index plus one. A track is
+dropped and counted in ``LATE_TRACKS`` when its event is closed, or when
+admission has passed over the event and it counts as closed
+(:doc:`specification`, track receive and store). A track whose slot is held by
+an older event that is still in flight, or not yet admitted or passed over,
+waits in the FIFO, and ``trk_ready`` falls once the FIFO is full.
 
 Point words
 -----------
@@ -500,7 +507,9 @@ names select ``BYPASS``. The TAP has no boundary-scan register.
    * - 0100
      - ``MBIST_CTRL``
      - 1
-     - Update-DR with 1 requests memory BIST, with 0 withdraws the request
+     - Update-DR with 1 requests memory BIST, with 0 withdraws the request.
+       A run starts only when the request changes from 0 to 1, so a
+       request left at 1 after a complete run starts nothing more.
    * - 0101
      - ``MBIST_STAT``
      - 17
@@ -532,7 +541,7 @@ names select ``BYPASS``. The TAP has no boundary-scan register.
    * - ``[23:16]``
      - ``SKIPPED``: admission rounds that dropped an older event
    * - ``[31:24]``
-     - ``LATE_TRACKS``: tracks of closed events
+     - ``LATE_TRACKS``: tracks of closed or passed-over events
    * - ``[39:32]``
      - events closed by the track timeout
    * - ``[47:40]``
@@ -543,8 +552,29 @@ names select ``BYPASS``. The TAP has no boundary-scan register.
      - tracks stored (wraps)
 
 ``MBIST_STAT`` is read through the same snapshot, taken when ``MBIST_STAT``
-is loaded. ``rst_n`` also renews the snapshot, so a STATUS or MBIST_STAT
-register read after it without a new instruction shows the cleared values.
+is loaded.
+
+``rst_n`` does not change the snapshot registers. Instead a renewal crosses
+to ``jtag_tck``, after which ``STATUS`` and ``MBIST_STAT`` read as zeros, the
+cleared values, until one of them is loaded again in Update-IR. A read
+returns either the snapshot held before or zeros, never a mix of the two.
+
+.. list-table:: Reads around ``rst_n``
+   :header-rows: 1
+   :widths: 64 36
+
+   * - timing of the read
+     - ``STATUS`` and ``MBIST_STAT`` read
+   * - Capture-DR less than four TCK cycles after ``rst_n`` falls
+     - the snapshot held before, or zeros
+   * - Capture-DR at least four TCK cycles after ``rst_n`` falls, with no
+       load since
+     - zeros
+   * - loaded in Update-IR at least five TCK cycles after ``rst_n`` rises
+       and seven after it falls
+     - a new snapshot
+   * - loaded earlier, after ``rst_n`` fell
+     - zeros, until the next load
 
 Where requests meet
 -------------------
@@ -589,20 +619,35 @@ Where requests meet
      - Events in flight and stored tracks are discarded at once, and the
        registers of the configuration map take their reset values. Each
        ``strip*_ready`` and ``roi_valid`` is low from the assertion until the
-       first rising edge after release plus two. Links then drop words up to
-       their next header. ``trk_ready`` falls within three ``trk_clk`` edges
-       of the assertion, and tracks in the FIFO are discarded.
+       first rising edge after release plus two. ``trk_ready`` falls within
+       three ``trk_clk`` edges of the assertion, and tracks in the FIFO are
+       discarded.
+
+       Each link keeps its place in a configuration packet. A link that took
+       a type 4 word before the reset takes that packet's data word next,
+       whatever its top bits, and drops it without a protocol error, so a
+       packet cut by ``rst_n`` writes nothing. Links then drop words up to
+       their next header, and sector 0's u link reads configuration packets
+       meanwhile.
+
+       A memory BIST run ends at once and none starts. The request level
+       that stands at the release, or that is raised within about three
+       ``clk`` cycles after it, counts as served, so a new run needs
+       Update-DR with 0 and then 1. ``MBIST_STAT`` then reads 0, and the
+       SRAMs hold what the run left.
 
        ``rst_n`` leaves the tables' contents as they are. They count as not
        loaded until ``TABLES_LOADED`` is written with 1.
 
-       A held low half is kept.
+       A held low half is kept, and so are the ``STATUS`` and ``MBIST_STAT``
+       snapshot registers (`Test access port`_).
    * - ``trk_rst_n`` alone
      - The track FIFO's write side is cleared at once and ``trk_ready`` is
        low. The read side discards the FIFO's contents within three ``clk``
        edges. Stored tracks stay. ``trk_ready`` rises once both sides are
        running again.
    * - ``jtag_trst_n`` alone
-     - The TAP enters Test-Logic-Reset. A running memory BIST stops at its
-       next safe cycle, and the tables count as not loaded. Traffic is
-       unaffected otherwise.
+     - The TAP enters Test-Logic-Reset and the BIST request is cleared. A
+       running memory BIST stops at its next safe cycle, after which the
+       tables count as not loaded, and the next Update-DR with 1 starts a
+       run. Traffic is unaffected otherwise.

@@ -36,7 +36,8 @@ Levels and clocks
 In scan shift every clock runs at 40 ns. The modes are ``func``, ``shift``
 (``scan_en`` = 1, ``scan_mode`` = 1) and ``bist`` (the SRAMs' BIST selects
 held at 1). Crossings are the track FIFO (Gray pointers) and the TAP's
-request and acknowledge synchronizers.
+synchronizers for the BIST request, the snapshot request and acknowledge, and
+the snapshot's renewal by ``rst_n``.
 
 Sector
 ------
@@ -130,12 +131,23 @@ Track receive and store
 ^^^^^^^^^^^^^^^^^^^^^^^
 
 Track words cross into ``clk`` through a FIFO of eight words with Gray-coded
-pointers. The store has eight event slots of 32 tracks. Track ``i`` of event
-``e`` is stored at address ``32*(e mod 8) + i``. A track is dropped and
-counted as late when its event is closed. When its slot holds an older event
-it waits. An event's slot, and every slot held by an older event, is freed
+pointers. The store has eight event slots of 32 tracks, and slot ``e mod 8``
+holds the tracks of event ``e``. They are written in arrival order from the
+slot's first address, so stored track ``n``, counted from 0, is at
+``32*(e mod 8) + n``, and each word carries its own index. Every reader reads
+an event's tracks from the slot's first address up to its count. A track lost to ``trk_rst_n``
+or to the end of a BIST hold therefore leaves no gap, and its event ends with
+the timeout flag.
+
+Admission never goes back, so an event that it passes over is never admitted
+later and sends no trailer. Such an event counts as closed once a newer event
+has been admitted and the slot of every admitted event older than it has been
+freed. A track is dropped and counted as late when its event is closed or
+counts as closed. When its slot holds an older event that is neither, the
+track waits. An event's slot, and every slot held by an older event, is freed
 once the refit has read the event's tracks (at once for an event closed with
-an error).
+an error). The slot of a passed-over event is freed as soon as the event
+counts as closed.
 
 Matching
 ^^^^^^^^
@@ -301,6 +313,22 @@ acknowledge synchronizer, which resets high, to see the write side's
 acknowledge low, and then requests the flush. The request, the acknowledge,
 its release and the read side's running flag each cross in two stages, and
 the cleared write pointer in three.
+
+A link's place in a configuration packet is cleared only while ``rst_n`` and
+``trk_rst_n`` are asserted together, as at power-on, by a reset of its own.
+Its synchronizer on ``clk`` releases it when either port rises. ``rst_n``
+alone keeps the place (:doc:`interface`, ``rst_n`` alone). A link forwards a
+data word only behind an address that it has forwarded since ``rst_n``, so
+the top's configuration decoder, which ``rst_n`` returns to its address
+phase, never sees half a packet.
+
+The ``clk`` side of the TAP's snapshot handshake has no reset, so ``rst_n``
+cannot move it under a read, and from any state it agrees with the TAP's
+request within three ``clk`` edges. ``rst_n`` reaches the TAP as a renewal
+that crosses to ``jtag_tck`` in two stages and returns the same way before it
+is let go. The BIST request's synchronizer on ``clk`` and the sequencer's
+copy of the request reset to 1, so a request that stands across ``rst_n`` is
+not taken for a new one.
 
 Memory BIST
 -----------
