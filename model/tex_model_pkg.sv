@@ -265,9 +265,9 @@ package tex_model_pkg;
     int link_state[LINKS];
     link_record records[LINKS][$];
     link_record open_record[LINKS];
-    bit drop_pending[LINKS];
     logic [31:0] gap_words[LINKS][$];
-    bit config_data_next;
+    bit data_next[LINKS];
+    bit address_forwarded;
     logic [15:0] config_address;
     logic [3:0] admission_mask;
     bit track_armed;
@@ -326,6 +326,7 @@ package tex_model_pkg;
         end
       end
       planning = 0;
+      for (int l = 0; l < LINKS; l++) data_next[l] = 0;
       core_reset();
     endfunction
 
@@ -333,7 +334,8 @@ package tex_model_pkg;
       errors.push_back(message);
     endfunction
 
-    // rst_n: every register is cleared, the memories keep their contents
+    // rst_n: every register is cleared, the memories keep their contents. A link still expects the data word
+    // of a packet whose address it took, because the source may not withdraw that word, and drops it.
     function void core_reset();
       expected.delete();
       items.delete();
@@ -341,11 +343,10 @@ package tex_model_pkg;
         link_state[l] = LINK_DROP;
         records[l].delete();
         open_record[l] = null;
-        drop_pending[l] = 0;
         gap_words[l].delete();
         previous[l] = null;
       end
-      config_data_next = 0;
+      address_forwarded = 0;
       config_address = '0;
       admission_mask = '0;
       track_armed = 0;
@@ -414,34 +415,51 @@ package tex_model_pkg;
 
       sector = link / 2;
       kind = word[31:28];
-      if (admission_mask[sector]) return;
+      if (admission_mask[sector]) begin
+        data_next[link] = 0;
+        return;
+      end
+
+      // data word of a configuration packet, whatever its top bits
+      if (data_next[link]) begin
+        data_next[link] = 0;
+        if (link == 0 && address_forwarded) begin
+          address_forwarded = 0;
+          if (link_state[link] == LINK_GAP) gap_words[link].push_back(word);
+          config_taken(config_address, word);
+        end
+        return;
+      end
 
       case (link_state[link])
         LINK_DROP: begin
           if (kind == WORD_HEADER) open_event(link, word, 1);
+          else if (kind == WORD_CONFIG) address_taken(link, word, 1);
         end
         LINK_GAP: begin
-          if (link == 0 && config_data_next) begin
-            config_data_next = 0;
-            gap_words[link].push_back(word);
-            config_taken(config_address, word);
-          end else if (kind == WORD_HEADER) begin
+          if (kind == WORD_HEADER) begin
             open_event(link, word, 0);
           end else begin
             gap_words[link].push_back(word);
-            if (link == 0 && kind == WORD_CONFIG) begin
-              config_data_next = 1;
-              config_address = word[15:0];
-            end
+            if (kind == WORD_CONFIG) address_taken(link, word, 1);
           end
         end
         default: begin
           if (kind == WORD_HEADER) fail($sformatf("link %0d: header inside an event is outside the bench's scope", link));
           open_record[link].body.push_back(word);
+          if (kind == WORD_CONFIG) address_taken(link, word, 0);
           if (kind == WORD_TRAILER) link_state[link] = LINK_GAP;
         end
       endcase
       admit();
+    endfunction
+
+    // only sector 0's u link passes a packet on, and only outside an event
+    function void address_taken(int link, logic [31:0] word, bit outside_event);
+      data_next[link] = 1;
+      if (link != 0) return;
+      address_forwarded = outside_event;
+      config_address = word[15:0];
     endfunction
 
     function void open_event(int link, logic [31:0] word, bit after_drop);
@@ -454,8 +472,7 @@ package tex_model_pkg;
       gap_words[link].delete();
       record = new();
       record.number = word[11:0];
-      record.after_drop = after_drop || drop_pending[link];
-      drop_pending[link] = 0;
+      record.after_drop = after_drop;
       records[link].push_back(record);
       open_record[link] = record;
       link_state[link] = LINK_EVENT;
@@ -481,7 +498,7 @@ package tex_model_pkg;
               records[2 * s + side].delete();
               gap_words[2 * s + side].delete();
               open_record[2 * s + side] = null;
-              drop_pending[2 * s + side] = 0;
+              data_next[2 * s + side] = 0;
               link_state[2 * s + side] = LINK_DROP;
             end
           end
@@ -536,9 +553,9 @@ package tex_model_pkg;
           for (int l = 0; l < LINKS; l++) begin
             if (!admission_mask[l / 2] && records[l][0].number != newest) begin
               void'(records[l].pop_front());
-              // words up to the next header go with it
+              // words up to the next header go with it, configuration words apart
               if (records[l].size() > 0) records[l][0].after_drop = 1;
-              else drop_pending[l] = 1;
+              else link_state[l] = LINK_DROP;
             end
           end
           if (skipped < 255) skipped++;
