@@ -222,11 +222,13 @@ package tex_model_pkg;
     bit empty;
     bit last_seen;
     int last_index;
+    int lost;
 
     function new();
       empty = 0;
       last_seen = 0;
       last_index = 0;
+      lost = 0;
     endfunction
 
     function bit complete();
@@ -565,12 +567,24 @@ package tex_model_pkg;
 
     // track receive
 
+    // Admission never goes back, so every event older than the oldest admitted one still open is closed or
+    // was passed over for good. Both count as closed. The model judges a track when the port takes it and
+    // closes an event when its first ROI word is due, while the design judges at the FIFO head and frees a slot
+    // once the refit has read it, so a track taken within a few cycles of an admission or a close can go
+    // either way. Runs keep their tracks clear of those cycles.
+    function bit finished(logic [11:0] number);
+      foreach (items[k]) begin
+        if (items[k].kind == ITEM_EVENT) return event_newer(items[k].number, number);
+      end
+      return closed_valid && !event_newer(number, newest_closed);
+    endfunction
+
     function void track_taken(logic [63:0] word);
       track_t track;
       track_entry entry;
 
       track = unpack_track(word);
-      if (closed_valid && !event_newer(word[63:52], newest_closed)) begin
+      if (finished(word[63:52])) begin
         if (late_tracks < 255) late_tracks++;
         return;
       end
@@ -595,7 +609,7 @@ package tex_model_pkg;
       end else begin
         entry.faults.push_back(FAULT_NONE);
       end
-      if (track.index != entry.words.size() - 1) begin
+      if (track.index != entry.words.size() - 1 + entry.lost) begin
         fail($sformatf("event %0d: track %0d stored out of order", track.number, track.index));
       end
       if (track.last) begin
@@ -603,6 +617,27 @@ package tex_model_pkg;
         entry.last_index = track.index;
       end
       tracks_stored = (tracks_stored + 1) & 'hff;
+    endfunction
+
+    // A track that trk_rst_n discarded from the FIFO was never stored. The event's later tracks are stored from
+    // the slot's running count, so it leaves no gap.
+    function void track_lost(logic [63:0] word);
+      track_entry entry;
+
+      if (!word[50] && tracks.exists(int'(word[63:52]))) begin
+        entry = tracks[int'(word[63:52])];
+        foreach (entry.words[k]) begin
+          if (entry.words[k] == word) begin
+            entry.words.delete(k);
+            entry.faults.delete(k);
+            entry.lost++;
+            if (word[51]) entry.last_seen = 0;
+            tracks_stored = (tracks_stored - 1) & 'hff;
+            return;
+          end
+        end
+      end
+      fail($sformatf("event %0d: lost track %0d was never stored", word[63:52], word[49:45]));
     endfunction
 
     // configuration at the barrier
