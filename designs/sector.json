@@ -54,6 +54,7 @@
     "top": "sector_tb",
     "files": [
       "model/sector_model_pkg.sv",
+      "tb/stuck_bit_pkg.sv",
       "tb/sector_tb.sv"
     ],
     "inc": [],

@@ -92,6 +92,7 @@
       "model/sector_model_pkg.sv",
       "model/tex_model_pkg.sv",
       "tb/tex_stim_pkg.sv",
+      "tb/stuck_bit_pkg.sv",
       "tb/soest_tex_tb.sv"
     ],
     "inc": [],

@@ -46,6 +46,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# the bench's bist_fault run, with a read data bit of one SRAM at a time forced by binds into the macros; the
+# bench itself may not reach inside the design, and gate simulation does not run this bench
+[[extra_bench]]
+top = "soest_tex_fault_tb"
+files = ["model/sector_model_pkg.sv", "model/tex_model_pkg.sv", "tb/tex_stim_pkg.sv", "tb/stuck_bit_pkg.sv",
+         "tb/soest_tex_tb.sv", "tb/stuck_bit.sv", "tb/soest_tex_fault_tb.sv"]
+plusargs = ["+test=bist_fault"]
+
 [power]
 workload = "test=workload"
 # the ring's feed taps on TopMetal2, as flow/soest_tex/settings.tcl records them: three on the north side, three in the
