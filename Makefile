@@ -262,7 +262,8 @@ ci-early-top: $(TOP)/synth.v
 # then the own checks on the final netlists. Every step runs, and the target fails at the end if any of them failed.
 FINAL_NETLISTS := TEST_NETLIST_SECTOR=$(SECTOR)/final.v TEST_NETLIST_TOP=$(TOP)/final.v
 OWN_CHECKS := check-floorplan check-floorplan-top check-keepout check-gating-sector scan-flush-sector scan-flush-top \
-  xprop-sector xprop-top power-figures ir-maps flat-timing clock-tree check-spares-sector check-spares-top
+  xprop-sector xprop-top bist-fault-sector bist-fault-top power-figures ir-maps flat-timing clock-tree \
+  check-spares-sector check-spares-top
 
 # RELEASE=1 judges by the release bars, under which nothing may stay open, against the figures that an earlier
 # run recorded in runs/signoff.csv; without it the run records its figures there
@@ -300,7 +301,7 @@ ci-flow: synth-sector place-sector equiv-sector check-floorplan check-floorplan-
 ci-spares: $(SECTOR)/final.def
 	$(MAKE) --no-print-directory check-spares-sector check-spares-selftest
 CI_CHECKS := ci-flow check-gating-sector check-gating-selftest scan-flush-sector scan-flush-selftest xprop-sector \
-  bist-phases bist-phases-selftest snapshot-hold \
+  bist-phases bist-phases-selftest snapshot-hold bist-fault-rtl bist-fault-sector bist-fault-selftest \
   xprop-selftest ci-early-sector ci-early-top ci-function-sector ci-function-top survivors-selftest survivors ci-spares
 ci: $(CI_CHECKS)
 	@echo "$(words $(CI_CHECKS)) passed, 0 failed"

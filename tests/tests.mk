@@ -24,7 +24,7 @@ mkdir -p $1
 printf '%s\n' $4 > $1/$2.f
 $(call simulate,$1/$2.f,$3,$1/$2.log,$5) || { tail -n 30 $1/$2.log; exit 1; }
 grep -q "^BENCH PASS" $1/$2.log || { tail -n 30 $1/$2.log; exit 1; }
-grep -h "^scan: .*flushed\|^xprop: .*known\|^snapshot: .*changes" $1/$2.log | sed 's|^|$2: |'
+grep -h "^scan: .*flushed\|^xprop: .*known\|^snapshot: .*changes\|^MBIST_STAT .* stuck at\|^bist_fail .* stuck at" $1/$2.log | sed 's|^|$2: |'
 endef
 
 # $(call bench_fails,folder,name,bench top,files,run arguments,expected line): a run that must fail as stated
@@ -149,4 +149,38 @@ SNAPSHOT_BENCH := tests/snapshot/soest_tex_snapshot_tb.sv tests/snapshot/snapsho
 snapshot-hold: $(TOP_RTL_ALL) $(SECTOR_RTL_ALL) $(SNAPSHOT_BENCH)
 	$(call bench,$(TESTS)/snapshot,rtl,soest_tex_snapshot_tb,$(TOP_MODELS) $(TOP_RTL_SIM) $(SNAPSHOT_BENCH))
 
-.PHONY: snapshot-hold bist-phases bist-phases-selftest scan-flush-sector scan-flush-top scan-flush-selftest xprop-sector xprop-top xprop-selftest
+# memory BIST with one read data bit stuck in a memory of each macro in turn; the binds that force the bit sit
+# in benches of their own around the design's benches
+SECTOR_BENCH := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/sector.json'))['bench']['files']))")
+FAULT_BENCH_SECTOR := $(SECTOR_BENCH) tb/stuck_bit.sv tb/sector_fault_tb.sv
+FAULT_BENCH_TOP := $(TOP_BENCH) tb/stuck_bit.sv tb/soest_tex_fault_tb.sv
+RTL_PACKAGES := $(filter %_pkg.sv,$(TOP_RTL_SIM))
+BIST_FAULT := $(TESTS)/bist_fault
+
+bist-fault-rtl: $(SECTOR_RTL_ALL) $(TOP_RTL_ALL) $(FAULT_BENCH_SECTOR) $(FAULT_BENCH_TOP)
+	$(call bench,$(BIST_FAULT)/sector,rtl,sector_fault_tb,$(SECTOR_MODELS) $(SECTOR_RTL_SIM) $(FAULT_BENCH_SECTOR), \
+	  +test=bist_fault)
+	$(call bench,$(BIST_FAULT)/top,rtl,soest_tex_fault_tb,$(TOP_MODELS) $(TOP_RTL_SIM) $(FAULT_BENCH_TOP),+test=bist_fault)
+
+bist-fault-sector: $(TEST_NETLIST_SECTOR) $(FAULT_BENCH_SECTOR)
+	$(call bench,$(BIST_FAULT)/sector,netlist,sector_fault_tb,$(SECTOR_MODELS) $(TEST_NETLIST_SECTOR) \
+	  $(RTL_PACKAGES) $(FAULT_BENCH_SECTOR),+test=bist_fault)
+
+bist-fault-top: $(TEST_NETLIST_TOP) $(TEST_NETLIST_SECTOR) $(FAULT_BENCH_TOP)
+	$(call bench,$(BIST_FAULT)/top,netlist,soest_tex_fault_tb,$(TOP_MODELS) $(TEST_NETLIST_TOP) $(TEST_NETLIST_SECTOR) \
+	  $(RTL_PACKAGES) $(FAULT_BENCH_TOP),+test=bist_fault)
+
+# the engines' compare cut off in a copy of the RTL: both runs must report the first stuck bit unseen
+bist-fault-selftest: $(SECTOR_RTL_ALL) $(TOP_RTL_ALL) $(FAULT_BENCH_SECTOR) $(FAULT_BENCH_TOP)
+	mkdir -p $(BIST_FAULT)/selftest
+	sed "s/^\( *assign mismatch *= \)compare_valid\[/\11'b0 \& compare_valid[/" rtl/common/march_engine.sv \
+	  > $(BIST_FAULT)/selftest/march_engine.sv
+	! cmp -s rtl/common/march_engine.sv $(BIST_FAULT)/selftest/march_engine.sv
+	$(call bench_fails,$(BIST_FAULT)/selftest,sector,sector_fault_tb,$(SECTOR_MODELS) \
+	  $(patsubst rtl/common/march_engine.sv,$(BIST_FAULT)/selftest/march_engine.sv,$(SECTOR_RTL_SIM)) \
+	  $(FAULT_BENCH_SECTOR),+test=bist_fault,^BENCH FAIL bist_fail 000 with u_bank_u.u_macro faulty)
+	$(call bench_fails,$(BIST_FAULT)/selftest,top,soest_tex_fault_tb,$(TOP_MODELS) \
+	  $(patsubst rtl/common/march_engine.sv,$(BIST_FAULT)/selftest/march_engine.sv,$(TOP_RTL_SIM)) \
+	  $(FAULT_BENCH_TOP),+test=bist_fault,^BENCH FAIL MBIST_STAT 00002 with u_sector0.u_bank_u.u_macro faulty)
+
+.PHONY: snapshot-hold bist-phases bist-phases-selftest scan-flush-sector scan-flush-top scan-flush-selftest xprop-sector xprop-top xprop-selftest bist-fault-rtl bist-fault-sector bist-fault-top bist-fault-selftest
