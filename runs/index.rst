@@ -314,3 +314,4 @@ Records
    survivors
    spares
    release-1.2
+   bist-fault
