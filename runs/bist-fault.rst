@@ -47,7 +47,8 @@ Results
    * - partition, RTL
      - u bank at 1, v bank at 0, geometry table at 1
      - ``bist_fail`` 001, 010, 100, pass
-     - 3.5 s in the simulator with its build
+     - 0.1 s in Verilator (57 us simulated), 3.5 s in the simulator with
+       its build
    * - top, netlists
      - as on the RTL
      - same values, pass
@@ -97,6 +98,11 @@ stuck at 0``.
    * - survivors
      - 11, 94, 96, 100, 101, 103
      - 11, 94, 96, 100, 103
+
+The same check on the partition passed in 17 minutes, with 27 of 30 and 20
+of 20 caught and the survivors 1, 11 and 22. The fault run caught no
+partition mutant that the design's bench misses. The record-1.2 figure of
+28 of 30 was not reached in this run, and the cause was not looked into.
 
 Not checked: the fault runs from the random starts of gate simulation, the
 coverage check with the extra benches, and the runs on netlists built from
