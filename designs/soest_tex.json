@@ -110,10 +110,7 @@
       "+test=reset",
       "+test=stall",
       "+test=backlog",
-      "+test=packet_reset",
-      "+test=skip_run",
-      "+test=bist_reset",
-      "+test=track_reset"
+      "+test=packet_reset,skip_run,bist_reset,track_reset"
     ]
   },
   "spec": "doc/specification.rst",
