@@ -27,8 +27,8 @@ survivor-sector-11: $(SURVIVOR_FILES)
 	$(call survivor,sector-11,rtl/sector/pair_core.sv,106{/^ *slice_first <= 1'b0;$$/d},pair_core, \
 	  --clock clk --reset rst_n,proved)
 
-survivor-top-11: $(SURVIVOR_FILES)
-	$(call survivor,top-11,rtl/top/track_refit.sv,98{/^ *done_sent *<= 1'b0;$$/d},track_refit, \
+survivor-top-12: $(SURVIVOR_FILES)
+	$(call survivor,top-12,rtl/top/track_refit.sv,98{/^ *done_sent *<= 1'b0;$$/d},track_refit, \
 	  --clock clk --reset rst_n,proved)
 
 survivor-top-94: $(SURVIVOR_FILES)
@@ -42,13 +42,13 @@ survivor-sector-22: $(SURVIVOR_FILES)
 
 # the bank takes an address only with its read enable and returns the word three clocks later; left out of
 # survivors because the prover ended undecided
-survivor-top-100: $(SURVIVOR_FILES)
-	$(call survivor,top-100,rtl/sector/u_reader.sv, \
+survivor-top-101: $(SURVIVOR_FILES)
+	$(call survivor,top-101,rtl/sector/u_reader.sv, \
 	  70s/^\( *\.enable *\)(issue && !job_end)$(comma)$$/\1(issue \&\& 1'b1)$(comma)/,pair_engine, \
 	  --clock clk --reset rst_n --when u_rd_addr=u_rd_en --environment bank_latency \
 	  --environment-file tests/survivors/bank_latency.sv,proved)
 
-SURVIVOR_TARGETS := survivor-sector-11 survivor-top-11 survivor-top-94 survivor-sector-22
+SURVIVOR_TARGETS := survivor-sector-11 survivor-top-12 survivor-top-94 survivor-sector-22
 
 # one proof at a time, every one run, and the target fails at the end if any of them did not prove
 survivors: $(SURVIVOR_FILES)
@@ -68,4 +68,4 @@ survivors-selftest: $(SURVIVOR_FILES)
 	$(call survivor,selftest-done-sent,rtl/top/track_refit.sv, \
 	  115s/^\( *done_sent <= \).*;$$/\11'b1;/,track_refit,--clock clk --reset rst_n,counterexample)
 
-.PHONY: survivors survivors-selftest survivor-top-100 $(SURVIVOR_TARGETS)
+.PHONY: survivors survivors-selftest survivor-top-101 $(SURVIVOR_TARGETS)
