@@ -477,7 +477,7 @@ each level's standard-cell area in release 1.1 (8,820 um2 of 440,995 um2 in
 the partition, 30,196 um2 of 1,509,797 um2 at the top), which gives the grid
 pitches below.
 
-.. list-table:: Spares in release 1.2 (run ``record-1.2``)
+.. list-table:: Spares in release 1.3 (run ``record-1.3``)
    :header-rows: 1
 
    * - level
@@ -492,15 +492,15 @@ pitches below.
      - 6
      - 772
      - 10,106
-     - 2.24%
-     - 42.4%, 43.3%
+     - 2.21%
+     - 43.0%, 43.9%
    * - ``soest_tex``
-     - 144
-     - 18
-     - 2,520
-     - 32,888
-     - 2.08%
-     - 57.9%, 59.1%
+     - 145
+     - 19
+     - 2,541
+     - 33,274
+     - 2.15%
+     - 56.4%, 57.7%
 
 Clusters stand on a grid over the level's logic: the whole core of the
 partition at a pitch of 220 um, and the top level's band at 140 um. None

@@ -560,7 +560,7 @@ Both levels carry spare cells in their base layers for changes made in the
 metal and via layers alone. They stand in clusters of 13 cells (a scan flop
 with reset, a ``mux2_1``, an ``a22oi_1``, two each of ``nand2_1``,
 ``nor2_1`` and ``inv_1``, an ``a21oi_1``, an ``o21ai_1``, an ``xnor2_1`` and
-a ``buf_4``) with four tie-low cells, 44 clusters in each partition and 144
+a ``buf_4``) with four tie-low cells, 44 clusters in each partition and 145
 in the top level's band. Every standard cell of a partition and of the band
 has a whole cluster within 300 um. The spares are fixed, their inputs are
 tied low and their outputs are open. The spare flops sit in the scan chains
