@@ -3,8 +3,8 @@ Implementation
 
 The design is built at two levels. The ``sector`` partition is hardened once
 and placed four times, and ``soest_tex`` holds the four copies, the top
-level's own logic and its two SRAMs. Sizes below come from the trial runs
-recorded in ``runs/``, and are replaced as later runs move them.
+level's own logic and its two SRAMs. Sizes below come from the synthesis of
+the release run, and are replaced as later runs move them.
 
 Sizes
 -----
@@ -20,14 +20,14 @@ Sizes
      - source
    * - ``sector``
      - 17,000
-     - 14,402
-     - 4,066
-     - synthesis, run ``trial-sector``
+     - 14,478
+     - 4,071
+     - synthesis, run ``record-1.3``
    * - ``soest_tex`` own
      - 57,000
-     - 58,724
-     - 11,393
-     - synthesis, run ``trial-top``
+     - 59,484
+     - 11,501
+     - synthesis, run ``record-1.3``
 
 ``LANES`` is 8, the planned count, and the partition comes within 15% of its
 estimate. The top level's first estimate of 14,000 cells left out the match
@@ -75,8 +75,8 @@ Clock trees
 ~~~~~~~~~~~
 
 The registers of both levels hang below clock gates at up to three levels
-(partition or lanes gate, unit gate, register-group gate), 150 gates in a
-partition and 381 on the top level's ``clk``. Under the workload most gates
+(partition or lanes gate, unit gate, register-group gate), 156 gates in a
+partition and 401 on the top level's ``clk``. Under the workload most gates
 are rarely open: in the partition 3,048 of the 4,021 gated clock pins lie
 behind gates that are open in fewer than 5% of the cycles, and at the top
 9,677 of 10,537. The partition gate is open in 67% of the cycles. The tree's
@@ -94,7 +94,7 @@ gate levels allow.
      - ``sector``
      - ``soest_tex``
    * - clock entry
-     - ``clk`` pin on the north edge at x = 883.7 um, beside the geometry
+     - ``clk`` pin on the north edge at x = 884.6 um, beside the geometry
        table
      - ``clk`` pin on the north edge, in the 100 um span at the centre
    * - trunk
@@ -145,7 +145,7 @@ A clock gate (``sg13g2_slgcp_1``) drives weakly, so each is followed by one
 ``sg13g2_buf_4``: the Liberty's fanout limit of 8, which binds clock nets
 too, sets the cluster size, and the slew aim adds leaves where a group
 spreads. With the slew aim of 0.15 ns at the slow corner, sign-off reads at
-most 81 ps at a register's clock pin at the typical corner, inside its
+most 72 ps at a register's clock pin at the typical corner, inside its
 150 ps. The long steps keep repeaters few: 48 buffers of the partition's
 tree drive a single load (327 in release 1.0.1) and 142 of the top's (349).
 The tree builder's own double spacing on the upper levels cuts their
@@ -202,7 +202,7 @@ the four partition pins, and their shortest tree is about 31 mm of wire, or
 1.5 mW, so the top's trunk is its largest single share.
 
 The trees of the final layouts, by ``make clock-tree`` in run
-``release-1.1`` on each corner's extraction, in ns as minimum / mean /
+``record-1.3`` on each corner's extraction, in ns as minimum / mean /
 maximum:
 
 .. list-table::
@@ -217,45 +217,45 @@ maximum:
      - skew
    * - sector
      - slow
-     - 1.772 / 1.837 / 1.953
-     - 1.401 / 1.550 / 1.606
+     - 1.859 / 1.964 / 2.443
+     - 1.665 / 1.704 / 1.737
      -
-     - 0.181
+     - 0.584
    * - sector
      - typical
-     - 1.107 / 1.152 / 1.236
-     - 0.893 / 0.979 / 1.016
+     - 1.134 / 1.243 / 1.602
+     - 1.061 / 1.084 / 1.116
      -
-     - 0.129
+     - 0.468
    * - sector
      - fast
-     - 0.728 / 0.763 / 0.830
-     - 0.601 / 0.655 / 0.680
+     - 0.717 / 0.833 / 1.128
+     - 0.707 / 0.732 / 0.759
      -
-     - 0.102
+     - 0.411
    * - soest_tex
      - slow
-     - 2.721 / 2.880 / 3.096
-     - 2.581 / 2.672 / 2.764
-     - 0.906 / 0.996 / 1.095
-     - 0.375
+     - 3.972 / 4.162 / 4.340
+     - 3.890 / 3.918 / 3.947
+     - 1.570 / 1.629 / 1.655
+     - 0.368
    * - soest_tex
      - typical
-     - 1.728 / 1.864 / 1.976
-     - 1.647 / 1.704 / 1.760
-     - 0.587 / 0.652 / 0.747
-     - 0.248
+     - 2.501 / 2.610 / 2.721
+     - 2.460 / 2.469 / 2.478
+     - 0.937 / 0.996 / 1.022
+     - 0.220
    * - soest_tex
      - fast
-     - 1.163 / 1.286 / 1.386
-     - 1.124 / 1.159 / 1.195
-     - 0.407 / 0.452 / 0.540
-     - 0.223
+     - 1.673 / 1.742 / 1.842
+     - 1.663 / 1.664 / 1.664
+     - 0.585 / 0.640 / 0.664
+     - 0.169
 
 Skew is over all register clock pins of the level. The partitions'
-registers sit at 0.996 + 1.837 = 2.833 ns as the top sees them, 0.047 ns
-before the top level's own. ``trk_clk`` reaches its 544 registers at 0.875
-to 0.932 ns and ``jtag_tck`` its 83 at 0.835 to 0.888 ns at the slow
+registers sit at 1.629 + 1.964 = 3.593 ns as the top sees them, 0.569 ns
+before the top level's own. ``trk_clk`` reaches its 544 registers at 0.904
+to 0.954 ns and ``jtag_tck`` its 86 at 1.043 to 1.115 ns at the slow
 corner.
 
 .. list-table::
@@ -271,43 +271,45 @@ corner.
      - power at typical (share of the level)
    * - sector
      - ``clk``
-     - 1,084
-     - 150
-     - 6.07% of 20,341
-     - 6 to 11
-     - 2.745 mW (18.3% of 14.983 mW)
+     - 1,198
+     - 156
+     - 6.31% of 21,472
+     - 7 to 12
+     - 3.242 mW (22.0% of 14.751 mW)
    * - soest_tex
      - ``clk``
-     - 2,726
-     - 381
-     - 3.73% of 83,286
-     - 4 to 16
-     - 5.483 mW (7.0% of 78.577 mW)
+     - 3,012
+     - 401
+     - 3.94% of 86,688
+     - 5 to 20
+     - 5.845 mW (7.5% of 77.645 mW)
    * - soest_tex
      - ``trk_clk``
-     - 139
+     - 131
      - 8
-     - 0.18%
+     - 0.16%
      - 5 to 6
-     - 0.184 mW (0.2%)
+     - 0.199 mW (0.26%)
    * - soest_tex
      - ``jtag_tck``
-     - 30 and an inverter
+     - 34 and an inverter
      - 1
      - 0.04%
-     - 4 to 6
-     - 0.028 mW (0.04%)
+     - 5 to 6
+     - 0.045 mW (0.06%)
 
 No tree uses a ``sg13g2_buf_2``. Power is summed from sign-off's table of
 instances under the workload, and each level's trees equal sign-off's own
 clock group. A tree's power holds its wires, while the clock pins' internal
 power stays with the registers and SRAMs. The top level's trees and the four
-partitions' take 16.7 mW. ``make clock-tree`` judges the figures against the
-targets of ``flow/clock_targets.tsv``. Five are met (the partition's levels
-and skew, the top level's levels, insertion and offset) and five missed:
-tree power (2.745 against 2.40 mW in a partition, 5.483 against 4.10 mW at
-the top, 16.7 against 14.0 mW for all trees), the partition's insertion
-(1.837 against 1.80 ns) and the top level's skew (0.375 against 0.30 ns).
+partitions' take 19.1 mW. ``make clock-tree`` judges the figures against the
+targets of ``flow/clock_targets.tsv``. One is met (the partition's levels,
+12 against 12) and nine are missed: tree power (3.242 against 2.40 mW in a
+partition, 5.845 against 4.10 mW at the top, 19.059 against 14.0 mW for all
+trees), the partition's insertion (1.964 against 1.80 ns) and skew (0.584
+against 0.20 ns), and the top level's register levels (20 against 16),
+insertion (4.162 against 3.00 ns), skew (0.368 against 0.30 ns) and
+partition offset (0.569 against 0.15 ns).
 ``runs/clock-trees.rst`` gives the trials and what limits each.
 
 Port budgets
@@ -339,12 +341,13 @@ at the scan flop's area:
    A_{core} = \frac{A_{cells} + A_{macros}}{0.52}, \qquad
    W = \sqrt{A_{core} / 1.3}, \qquad H = 1.3\,W
 
-With 416,437 um2 of cells and 285,714 um2 of SRAM this gives a core of
+With 416,356 um2 of cells and 285,714 um2 of SRAM this gives a core of
 1019.04 x 1323.00 um. The u bank lies in the south-west corner, mirrored so
 that its pins face north into the pairing engine, with the strip pins on the
 south edge beside it. The v bank lies above the engine with its pins facing
 south, and the geometry table along the north edge with its pins facing
-south, beside the point, configuration, admission and reset pins. Scan pins
+south, beside the point, configuration, admission and reset pins (``rst_n``
+and ``packet_rst_n``). Scan pins
 are on the west edge. Macros are flush with the core edge or at least 40 um
 apart.
 
@@ -355,9 +358,8 @@ pins. Signals route on Metal1 to Metal5.
 .. image:: sector_layout.png
    :alt: routed sector: the u bank at the south-west corner, the v bank in the middle and the geometry table at the north edge, the spare clusters in red, strip pins on the south edge
 
-The picture shows the routed partition of run ``record-1.2``, its spare
-clusters in red, made by
-``make document-pictures``.
+The picture shows the routed partition of run ``record-1.3``, its spare
+clusters in red, made by ``make document-pictures``.
 
 Top floorplan
 -------------
@@ -378,7 +380,8 @@ band height. With 1,329,578 um2 of cells and 164,030 um2 of SRAM the band was
 729.54 um high, and the die 4306.56 x 2203.74 um. The band keeps that height
 (``band_height`` in ``flow/soest_tex/settings.tcl``), so that the die stays as
 the chip has it when the top level's synthesis changes; the floorplan check
-still holds the band's use to within 3 points of 54% (53.9% in release 1.2).
+still holds the band's use to within 3 points of 54% (55.1% in run
+``record-1.3``).
 The keep-out blocks every layer and reaches the north and east die edges.
 
 The track store lies at the west end of the band beside the track pins, and
@@ -409,12 +412,12 @@ Scan and clock gating
 
 Flops are swapped for ``sg13g2_sdfrbp_1`` after the floorplan and stitched
 by location after a first global placement. A partition has four chains of
-about 1,018 flops. The top level has four chains on ``clk`` and one on
+about 1,030 flops. The top level has four chains on ``clk`` and one on
 ``trk_clk``. ``scan_en`` is buffered as a tree. Clock gates are placed at
 three levels: the partition gate (at the top, the match lanes' gate), unit
 gates and register-group gates. Synthesis puts 98.6% of the partition's
-flops and 96.9% of the top level's own behind a gate (run
-``signoff-clean``).
+flops and 96.8% of the top level's own behind a gate (run
+``record-1.3``).
 
 Spare cells
 -----------
@@ -521,9 +524,9 @@ to the farthest cell of the cluster). A wire of that length on Metal2 and
 Metal3 (0.515 ohm/um, 0.093 fF/um) adds 0.35 ns at the slow corner behind a
 spare ``nor2_1`` and 0.04 ns behind the cluster's ``buf_4``, so a change that
 reaches the farthest cluster fits paths with that much slack, and the
-buffer carries it where paths have less. The check reads 220.7 um as the
-partition's worst and 273.2 um as the band's. The top level's port channel
-holds 362 port buffers and diodes without a cluster, about 1.3 mm from the
+buffer carries it where paths have less. The check reads 228.3 um as the
+partition's worst and 270.7 um as the band's. The top level's port channel
+holds 327 port buffers and diodes without a cluster, about 1.3 mm from the
 band. A change there uses the band's spares over that distance.
 
 Spare flops are clocked through spare clock gates (``sg13g2_slgcp_1``), one
@@ -551,7 +554,7 @@ cell. The field reads 1 in this release, so IDCODE is 0x10C57001.
 A metal change is planned with ``scripts/spare_nearest.py``, which lists the
 free spares nearest to a register and the delay that the added wire costs.
 For a change of one register's next-state condition that needs one flop, a
-two-input mux and four gates, run ``record-1.2`` gave:
+two-input mux and four gates, run ``record-1.3`` gave:
 
 .. list-table:: Worked case (``make spare-case``)
    :header-rows: 1
@@ -561,13 +564,13 @@ two-input mux and four gates, run ``record-1.2`` gave:
      - distance (um)
      - added delay at slow (ns)
    * - ``u_roi_former.reserved[0]`` (top)
-     - flop, mux and four gates of cluster 44
-     - 60 to 79
-     - 0.030 to 0.071
+     - flop and four gates of cluster 41, mux of cluster 38
+     - 68 to 89
+     - 0.031 to 0.086
    * - ``u_engine.u_core.running`` (partition)
-     - flop, mux and four gates of cluster 22
-     - 12 to 36
-     - 0.009 to 0.021
+     - flop, mux and four gates of cluster 16
+     - 61 to 81
+     - 0.031 to 0.073
 
 Flow
 ----

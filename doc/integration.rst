@@ -153,14 +153,14 @@ those on the west and east edges 0.72 x 0.20 um.
    * - edge
      - span (um)
    * - south
-     - ``strip{S}_*``: x = 807.36 + 1064.16 S to 1064.64 + 1064.16 S, the u
+     - ``strip{S}_*``: x = 834.24 + 1064.16 S to 1064.64 + 1064.16 S, the u
        link west of the v link
    * - west
      - y = 1433.46 to 2159.22
    * - east
-     - y = 1664.46 to 1794.66
+     - y = 1720.74 to 1794.66
    * - north
-     - ``clk`` at x = 2103.84, ``rst_n`` at x = 2202.72
+     - ``clk`` and ``rst_n``, both at x = 2103.84
 
 A budget is the time that the chip may take outside the block, counted from
 the clock edge at the mean clock arrival of the block's registers. For an
@@ -182,12 +182,18 @@ the budgets in ``func`` and ``bist``.
    * - south
      - ``strip{S}_{u,v}_data[31:0]``
      - 256
-     - Metal2 (128), Metal4 (128)
+     - Metal2 (144), Metal4 (112)
      - 2.9 ns
      -
    * - south
-     - ``strip{S}_{u,v}_valid``
-     - 8
+     - ``strip{S}_u_valid``
+     - 4
+     - Metal2
+     - 2.9 ns
+     -
+   * - south
+     - ``strip{S}_v_valid``
+     - 4
      - Metal4
      - 2.9 ns
      -
@@ -290,7 +296,7 @@ the budgets in ``func`` and ``bist``.
    * - north
      - ``rst_n``
      - 1
-     - Metal2
+     - Metal4
      - asynchronous
      -
    * - TopMetal2
@@ -306,7 +312,7 @@ taken outside on the next rising one. The budgets assume that an
 ``sg13g2_buf_4`` drives each clock input, an ``sg13g2_buf_2`` each other
 input, and that each output carries 20 fF. Every switching port meets a
 buffer inside the block, and repair never hangs a load on a port net ahead
-of its buffer (run ``record-1.2``).
+of its buffer (run ``record-1.3``).
 
 Clocks and resets
 -----------------
@@ -403,18 +409,18 @@ end flops of the delivered netlist are in ``scan/soest_tex_chains.csv``.
    * - 4S to 4S+3
      - ``clk``
      - partition S
-     - about 1,018 each
+     - about 1,030 each
    * - 16 to 19
      - ``clk``
      - top level
-     - about 2,710 each
+     - about 2,760 each
    * - 20
      - ``trk_clk``
      - top level
      - about 540
 
-All 21 chains were flushed through the final netlist in 5,589 cycles, the
-spare flops included (run ``record-1.2``).
+All 21 chains were flushed through the final netlist in 5,603 cycles, the
+spare flops included (run ``record-1.3``).
 
 Memory BIST is requested by loading ``MBIST_CTRL`` (0100) and writing 1 in
 Update-DR, and withdrawn by writing 0. ``MBIST_STAT`` (0101) reports whether
@@ -507,8 +513,8 @@ analysis, as ``flow/soest_tex/settings.tcl`` and the ``[power]`` sources of
      - 3217.44, 32.58
 
 With ideal sources at these taps the static drop at 1.25 times full power is
-1.299% on VDD (1.158% in the top level, 0.141% in a partition) and 1.249% on
-VSS, against the specification's 2% (run ``record-1.2``).
+1.252% on VDD (1.133% in the top level, 0.118% in a partition) and 1.206% on
+VSS, against the specification's 2% (run ``record-1.3``).
 
 Keep-out
 --------
@@ -546,9 +552,10 @@ along the partitions' north edges their Metal3 would count against a
 partition's gate in the sign-off antenna check. The router's own antenna
 repair follows on the global routes with a 20% ratio margin. The sign-off
 antenna check, by the technology LEF's rules, passes at both levels (run
-``record-1.2``). The kit's antenna deck, read strictly on the final GDS of
-each level, finds no net at its limit of 200 (runs ``release-1.1`` and
-``record-1.2``). On the
+``record-1.3``). The kit's antenna deck, read strictly on the final GDS of
+each level, found no net at its limit of 200 on the layouts of releases 1.1
+and 1.2 (runs ``release-1.1`` and ``record-1.2``) and has not been run on
+those of release 1.3. On the
 top of release 1.0 the worst ratio lay between 195 and 200, on 17 cells, one
 of them near a partition edge (run ``closure``); the ratios of later tops
 were not banded.
@@ -593,7 +600,7 @@ one row a cell, which a script of the metal change reads:
        ``revision``
    * - ``status``
      - ``free`` or ``used`` for a spare, ``-`` otherwise; all spares are
-       free in release 1.2
+       free in release 1.3
 
 A partition's map is in the partition's coordinates. A spare of
 ``u_sectorN`` lies at that instance's origin plus the map's place, as the
@@ -630,10 +637,10 @@ Left to the chip
        a driver joined only through a higher metal.
    * - static drop
      - The chip analyses its own grid with the block's current drawn at the
-       six taps a rail. The block's full-load power is 117.12 mW at the
-       typical corner (103.44 mW cells, 13.68 mW SRAMs), about 98 mA at
+       six taps a rail. The block's full-load power is 115.48 mW at the
+       typical corner (101.81 mW cells, 13.68 mW SRAMs), about 96 mA at
        1.2 V, with every event at the trigger interval (run
-       ``record-1.2``). The block's own drop analysis draws 1.25 times
+       ``record-1.3``). The block's own drop analysis draws 1.25 times
        that power.
    * - pad ring
      - The block has no pads. The chip provides the pads and drivers of
@@ -654,11 +661,11 @@ Not checked at block level
      - The sign-off DRC notes that density was not checked (run
        ``release-1.1``).
    * - the kit's extra DRC rules
-     - Left out of the release run, as the sign-off command does above
-       10,000 cells. On release 1.2 they ran in the partition's own
-       sign-off run with no marker; on the top's GDS a run by hand ended
-       without a result, so they are not checked there
-       (``runs/release-1.2.rst``). On release 1.1 they ran by hand on the
+     - Left out of the top's release run, as the sign-off command does
+       above 10,000 cells. They ran in the partition's own sign-off run
+       with no marker (run ``record-1.3``). The top's GDS is not checked
+       with them, because a run by hand on release 1.2 ended without a
+       result (``runs/release-1.2.rst``). On release 1.1 they ran by hand on the
        partition's final layout and on the top's with the partitions as
        black boxes, with no marker (``runs/release-1.1.rst``). Read inside the
        partitions, the deck marks 1,024 corners of Metal1 pin shapes off
@@ -681,8 +688,8 @@ Not checked at block level
      - Sign-off times the top level with the partition's models as given,
        so its slack leaves out the paths inside the partitions. Flat
        timing across both levels is the project's own check, and passes in
-       every mode and corner (``func`` setup +0.456 ns, hold +0.106 ns,
-       one corner a session, run ``record-1.2``). ``make handoff``
+       every mode and corner (``func`` setup +0.049 ns, hold +0.082 ns,
+       one corner a session, run ``record-1.3``). ``make handoff``
        compares each level's models with the block they stand for, and
        its own flat timing with the flat check, within 2 ps. The models carry no arc for the three
        resets.
@@ -702,6 +709,6 @@ Not checked at block level
        its own. Its paths are those of ``func``, apart from the reset
        bypass.
    * - top-level equivalence to the RTL
-     - The sign-off rtl check compares 172 of 35,500 points (the track
+     - The sign-off rtl check compares 165 of 35,594 points (the track
        store's write data) by 20,000 random cycles rather than by proof
-       (run ``record-1.2``).
+       (run ``record-1.3``).
