@@ -553,9 +553,8 @@ partition's gate in the sign-off antenna check. The router's own antenna
 repair follows on the global routes with a 20% ratio margin. The sign-off
 antenna check, by the technology LEF's rules, passes at both levels (run
 ``record-1.3``). The kit's antenna deck, read strictly on the final GDS of
-each level, found no net at its limit of 200 on the layouts of releases 1.1
-and 1.2 (runs ``release-1.1`` and ``record-1.2``) and has not been run on
-those of release 1.3. On the
+each level, found no net at its limit of 200 (run ``record-1.3``, by hand,
+``runs/release-1.3.rst``). On the
 top of release 1.0 the worst ratio lay between 195 and 200, on 17 cells, one
 of them near a partition edge (run ``closure``); the ratios of later tops
 were not banded.
@@ -675,9 +674,9 @@ Not checked at block level
        release 1.0.1 they passed (``runs/release-1.0.1.rst``).
    * - antennas across the partition edge
      - The sign-off antenna check reads the partition as its abstract. The
-       kit's deck read strictly on the merged GDS was run by hand on the
-       top of release 1.0.1 and on both levels of release 1.1, with no
-       marker, and is not part of ``make signoff``.
+       kit's deck read strictly on the merged GDS was run by hand on both
+       levels of release 1.3, with no marker, and is not part of ``make
+       signoff``.
    * - drop
      - Static only, at the typical corner, from each instance's power of
        the full run. No dynamic or transistor-level drop analysis and no

@@ -290,6 +290,26 @@ estimated from placement. Area is the cells' and macros' area over the core.
      - 0
      - 0 (main rules; extra rules by hand)
      - 1,746,227 (top level's own, 32,888 of it spares)
+   * - record-1.3
+     - sector
+     - 9d91dd3
+     - clean build of the mended RTL, signed off, figures recorded
+     - +0.602
+     - 0.000
+     - +0.089
+     - 0
+     - 0 (main and extra rules)
+     - 743,110 (10,106 of it spares)
+   * - record-1.3
+     - soest_tex
+     - 9d91dd3
+     - clean build of the mended RTL, signed off, figures recorded
+     - +0.279
+     - 0.000
+     - +0.152
+     - 0
+     - 0 (main rules)
+     - 1,708,152 (top level's own, 33,274 of it spares)
 
 Records
 -------
@@ -315,3 +335,4 @@ Records
    spares
    release-1.2
    bist-fault
+   release-1.3
