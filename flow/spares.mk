@@ -25,29 +25,11 @@ check-spares-top:
 check-spares: check-spares-sector check-spares-top
 
 # bad inputs made from the sector's final layout and map, each of which the check must refuse with its own
-# FAIL line: a spare taken out, a spare output driving a signal net, one cluster moved three spare distances
-# away, and a line of the DEF that the check cannot read
+# FAIL line: a spare taken out, a spare output driving a signal net, every cluster drawn towards the die's
+# origin to a fifth of its distance (in whole database units, so that map and DEF still agree), which leaves
+# the far side of the die with no cluster near, and a line of the DEF that the check cannot read
 SPARES_SELFTEST := $(SECTOR)/selftest-spares
 SPARES_MAP := $(SECTOR)/spares.tsv
-
-# the cluster farthest from its nearest neighbour, since moving it leaves cells with no cluster near, and a move
-# of three spare distances that keeps it inside the die
-SPARES_FARTHEST = BEGIN {split(die, edge, " "); shift = 3 * distance} \
-  $$7 == "spare" || $$7 == "tie" {x[$$6] += $$3; y[$$6] += $$4; n[$$6]++; \
-    if (!($$6 in low_x) || $$3 < low_x[$$6]) low_x[$$6] = $$3; if ($$3 > high_x[$$6]) high_x[$$6] = $$3; \
-    if (!($$6 in low_y) || $$4 < low_y[$$6]) low_y[$$6] = $$4; if ($$4 > high_y[$$6]) high_y[$$6] = $$4} \
-  END {best = -1; \
-    for (a in n) {near = -1; \
-      for (b in n) if (a != b) {d = x[a] / n[a] - x[b] / n[b]; e = y[a] / n[a] - y[b] / n[b]; \
-        d = (d < 0 ? -d : d) + (e < 0 ? -e : e); if (near < 0 || d < near) near = d} \
-      if (near > best) {best = near; chosen = a}} \
-    left = low_x[chosen] - edge[1]; right = edge[3] - high_x[chosen] - 30; \
-    down = low_y[chosen] - edge[2]; up = edge[4] - high_y[chosen] - 30; \
-    room_x = (right > left ? right : left); sign_x = (right > left ? 1 : -1); \
-    room_y = (up > down ? up : down); sign_y = (up > down ? 1 : -1); \
-    if (room_y >= room_x) {dy = (shift < room_y ? shift : room_y); dx = shift - dy; if (dx > room_x) dx = room_x} \
-    else {dx = (shift < room_x ? shift : room_x); dy = shift - dx; if (dy > room_y) dy = room_y} \
-    print chosen, sign_x * dx, sign_y * dy}
 
 # $(call refused,input,exit status,FAIL line)
 refused = status=0; $(call check_spares,sector,$(SPARES_SELFTEST)/$1.def,$(SPARES_SELFTEST)/$1.tsv) \
@@ -87,21 +69,16 @@ check-spares-selftest:
 	! cmp -s $(SECTOR)/final.def $(SPARES_SELFTEST)/driven.def
 	$(call refused,driven,1,^FAIL outputs: .* drives net )
 
-	distance=$$(awk '$$1 == "set" && $$2 == "spare_distance" {print $$3}' $(SPARE_SETTINGS_sector)) && \
-	read -r units die <<< "$$(awk '/^UNITS DISTANCE MICRONS/ {units = $$4} \
-	  /^DIEAREA/ {print units, $$3 / units, $$4 / units, $$7 / units, $$8 / units; exit}' $(SECTOR)/final.def)" && \
-	read -r cluster dx dy <<< "$$(awk -F'\t' -v distance=$$distance -v die="$$die" '$(SPARES_FARTHEST)' \
-	  $(SPARES_MAP))" && \
-	echo "cluster $$cluster moved by ($$dx, $$dy) um" && \
-	awk -F'\t' -v OFS='\t' -v cluster=$$cluster -v dx=$$dx -v dy=$$dy '$$6 == cluster && ($$7 == "spare" || $$7 == "tie") \
-	  {$$3 = sprintf("%.3f", $$3 + dx); $$4 = sprintf("%.3f", $$4 + dy)} {print}' \
+	units=$$(awk '/^UNITS DISTANCE MICRONS/ {print $$4; exit}' $(SECTOR)/final.def) && \
+	awk -F'\t' -v OFS='\t' -v units=$$units '$$7 == "spare" || $$7 == "tie" \
+	  {$$3 = sprintf("%.3f", int(int($$3 * units + 0.5) / 5) / units); \
+	   $$4 = sprintf("%.3f", int(int($$4 * units + 0.5) / 5) / units)} {print}' \
 	  $(SPARES_MAP) > $(SPARES_SELFTEST)/moved.tsv && \
-	awk -F'\t' -v cluster=$$cluster '$$6 == cluster && ($$7 == "spare" || $$7 == "tie") {print $$1}' \
-	  $(SPARES_MAP) > $(SPARES_SELFTEST)/moved.names && \
-	awk -v dx=$$dx -v dy=$$dy -v units=$$units 'FNR == NR {moved[$$0] = 1; next} \
+	awk -F'\t' '$$7 == "spare" || $$7 == "tie" {print $$1}' $(SPARES_MAP) > $(SPARES_SELFTEST)/moved.names && \
+	awk 'FNR == NR {moved[$$0] = 1; next} \
 	  /^COMPONENTS / {inside = 1} /^END COMPONENTS/ {inside = 0} \
-	  inside && $$1 == "-" && ($$2 in moved) {for (i = 4; i < NF; i++) if ($$i == "FIXED") {$$(i + 2) += dx * units; \
-	    $$(i + 3) += dy * units}} \
+	  inside && $$1 == "-" && ($$2 in moved) {for (i = 4; i < NF; i++) if ($$i == "FIXED") { \
+	    $$(i + 2) = int($$(i + 2) / 5); $$(i + 3) = int($$(i + 3) / 5)}} \
 	  {print}' $(SPARES_SELFTEST)/moved.names $(SECTOR)/final.def > $(SPARES_SELFTEST)/moved.def
 	! cmp -s $(SECTOR)/final.def $(SPARES_SELFTEST)/moved.def
 	$(call refused,moved,1,^FAIL distance: )
