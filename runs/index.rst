@@ -310,6 +310,26 @@ estimated from placement. Area is the cells' and macros' area over the core.
      - 0
      - 0 (main rules)
      - 1,708,152 (top level's own, 33,274 of it spares)
+   * - release-1.3
+     - sector
+     - 3e0b460
+     - clean build, release bars, signed off
+     - +0.602
+     - 0.000
+     - +0.089
+     - 0
+     - 0 (main rules)
+     - 743,110 (10,106 of it spares)
+   * - release-1.3
+     - soest_tex
+     - 3e0b460
+     - clean build, release bars, signed off
+     - +0.279
+     - 0.000
+     - +0.152
+     - 0
+     - 0 (main rules)
+     - 1,708,152 (top level's own, 33,274 of it spares)
 
 Records
 -------

@@ -223,10 +223,32 @@ Own checks of the record run
 Release run
 -----------
 
-The release run is ``make signoff RELEASE=1`` and then ``make handoff`` on a
-clean checkout of the release commit beside the specification's lock, with
-an empty build folder. Its results are added to this record after the
-release commit.
+Release 1.3 is commit 3e0b460. On a clean checkout of it beside the
+specification's lock, with an empty build folder, ``make signoff RELEASE=1``
+built both levels to GDS in the same layouts as ``record-1.3`` (DEF sha256
+8ff872ce and f86fdc57) and judged each under the release bars against the
+recorded figures, in 55 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS sector: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS soest_tex: 31 passed; not applicable: frozen, rebuilt, faults
+
+``record`` compared 17 figures of the partition and 22 of the top, all
+within their bars, and ``lock`` passed at both levels. The figures and the
+own checks are those of ``record-1.3`` above, again with ``make clock-tree``
+failing on the same nine bars and every other own check passing, the BIST
+fault runs on the final netlists and the spare check included. Under the
+release bars the kit's extra DRC rules are left out above 10,000 cells, at
+both levels.
+
+``make handoff`` then wrote 61 views and the manifest in 14 minutes and
+passed every check: abstracts, Liberty and merged layouts of both levels;
+the spare maps against the final layouts; scan chains (4 of 1,030 to 1,031
+flops a partition, 21 of 544 to 2,759 through the top); the models against
+their blocks, the partition's within 2.9 ps and the top's within 10.6 ps
+(``roi_data[27]`` at the slow corner); each level's 18 worst slacks within
+10 ps of sign-off's; the flat worst slacks within 2 ps of the flat check.
 
 Layout checks outside the release run
 -------------------------------------
