@@ -250,6 +250,16 @@ their blocks, the partition's within 2.9 ps and the top's within 10.6 ps
 (``roi_data[27]`` at the slow corner); each level's 18 worst slacks within
 10 ps of sign-off's; the flat worst slacks within 2 ps of the flat check.
 
+The test command (``.ci/run``) on a clean clone of 3e0b460 with an empty
+HOME passed every target but the last, the spare check's self-test. Its
+distance input moved the partition's most isolated cluster 900 um, and on
+this partition the other clusters still had every cell within 300 um, so
+the check passed that input and the self-test failed. Commit b59ded1 draws
+every cluster towards the die's origin instead, which the check refuses
+with its distance line alone. The check and the layouts are unchanged. On a
+clean clone of 5d0fabc the test command passed 20 of 20 targets in 21
+minutes.
+
 Layout checks outside the release run
 -------------------------------------
 
