@@ -662,11 +662,9 @@ Not checked at block level
    * - the kit's extra DRC rules
      - Left out of the top's release run, as the sign-off command does
        above 10,000 cells. They ran in the partition's own sign-off run
-       with no marker (run ``record-1.3``). The top's GDS is not checked
-       with them, because a run by hand on release 1.2 ended without a
-       result (``runs/release-1.2.rst``). On release 1.1 they ran by hand on the
-       partition's final layout and on the top's with the partitions as
-       black boxes, with no marker (``runs/release-1.1.rst``). Read inside the
+       with no marker (run ``record-1.3``), and by hand on the top's GDS of
+       the same run with the partitions as black boxes, with no marker
+       (``runs/release-1.3.rst``). Read inside the
        partitions, the deck marks 1,024 corners of Metal1 pin shapes off
        the 5 nm grid in each partition's ``RM_IHPSG13_1P_256x64_c2_bm_bist``,
        all in the kit's own layout of that memory; the chip's DRC will meet
