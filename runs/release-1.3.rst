@@ -75,6 +75,28 @@ newer event is admitted, which catches mutant 17 of the new receiver logic
 (``BENCH FAIL STATUS 2903000000090000: LATE_TRACKS 0, not the 3 tracks of
 passed-over event 1509`` with the mutation applied by hand).
 
+Weaknesses that remain
+----------------------
+
+These were found by reading the mended RTL and in the runs above, and no
+check covers them:
+
+- ``rst_n`` falling within a clock edge of a word's transfer can leave a
+  link's packet place and the source's view of the transfer apart, a
+  reset-domain case that the sign-off crossing check does not cover.
+- A BIST request raised while ``rst_n`` is low, or a few cycles before its
+  release, counts as served and starts no run.
+- A STATUS or MBIST_STAT load inside the renewal window takes a snapshot
+  that reads as zeros until the next load.
+- The refit pairs the n-th stored track with lane n, so it relies on the
+  sender keeping index order, as before. A track whose slot holds a newer
+  event waits until that event is freed, as before.
+- The restart between the folded bench tests returns the bench's state and
+  the design's registers to reset, and leaves the SRAMs' contents.
+- The reference model judges a track when the port takes it and closes an
+  event when its first ROI word is due, so a track within a few cycles of an
+  admission or a close is not determined; the runs avoid that window.
+
 Sign-off of the record run
 --------------------------
 
