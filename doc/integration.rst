@@ -359,7 +359,9 @@ Bring-up
 At power-on ``rst_n`` and ``trk_rst_n`` must be asserted together, because a
 link's place in a configuration packet is cleared only while both are low.
 ``jtag_trst_n`` must be asserted too, because only it clears the memory BIST
-request. After reset every table counts as not loaded until ``TABLES_LOADED``
+request, and ``clk`` must run for at least three cycles while all three are
+low, so that the cleared request reaches the BIST sequencer, whose record of
+it has no reset. After reset every table counts as not loaded until ``TABLES_LOADED``
 is written with 1, and events are closed with an error flag. ``rst_n`` leaves
 the tables' contents as they are. The configuration is sent in-band on
 sector 0's u link before the first event: the registers, the geometry words

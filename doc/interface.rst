@@ -630,11 +630,13 @@ Where requests meet
        their next header, and sector 0's u link reads configuration packets
        meanwhile.
 
-       A memory BIST run ends at once and none starts. The request level
-       that stands at the release, or that is raised within about three
-       ``clk`` cycles after it, counts as served, so a new run needs
-       Update-DR with 0 and then 1. ``MBIST_STAT`` then reads 0, and the
-       SRAMs hold what the run left.
+       A memory BIST run ends at once, and none starts while ``rst_n`` is
+       low. A request that stands from before the assertion, after a
+       complete run or one that the reset ended, counts as served, so a new
+       run needs Update-DR with 0 and then 1. A request raised while
+       ``rst_n`` is low starts a run after the release, as one raised at
+       any other time. Until a run starts ``MBIST_STAT`` reads 0, and the
+       SRAMs hold what the last run left.
 
        ``rst_n`` leaves the tables' contents as they are. They count as not
        loaded until ``TABLES_LOADED`` is written with 1.

@@ -327,8 +327,11 @@ cannot move it under a read, and from any state it agrees with the TAP's
 request within three ``clk`` edges. ``rst_n`` reaches the TAP as a renewal
 that crosses to ``jtag_tck`` in two stages and returns the same way before it
 is let go. The BIST request's synchronizer on ``clk`` and the sequencer's
-copy of the request reset to 1, so a request that stands across ``rst_n`` is
-not taken for a new one.
+record of the request have no reset, because the request outlives
+``rst_n``. While ``rst_n`` is low they follow the request and can only
+clear, when it is withdrawn, so a request that stood before ``rst_n`` is not
+taken for a new one, and a request raised while ``rst_n`` is low starts a
+run after the release.
 
 Memory BIST
 -----------

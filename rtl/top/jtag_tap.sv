@@ -255,10 +255,11 @@ module jtag_tap (
     end
   end
 
-  // resets high, so that top_mbist takes a request standing across rst_n as served
-  sync_bit #(.RESET_VALUE(1'b1)) u_bist_sync (
+  // no reset, because the request outlives rst_n and top_mbist tells a level that stood before rst_n from
+  // one raised while it is low
+  sync_bit u_bist_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (request),
     .q     (bist_request)
   );

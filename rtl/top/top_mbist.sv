@@ -58,28 +58,36 @@ module top_mbist (
   // a request raised again while the previous run winds down is kept for the next one
   assign request_taken = (state == IDLE) & bist_request & (request_pending | ~request_seen);
 
+  // the request outlives rst_n, as the TAP's register and its synchronizer do, so what has been seen of it
+  // has no reset either. while rst_n is low both flags only clear, when the request is withdrawn: a level
+  // that stood before rst_n counts as served, and one raised while rst_n is low starts a run after the
+  // release. power-on clears them, since jtag_trst_n clears the request within the reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_seen    <= request_seen & bist_request;
+      request_pending <= request_pending & bist_request;
+    end else begin
+      request_seen    <= bist_request;
+      request_pending <= bist_request & ~request_taken & (request_pending | ~request_seen);
+    end
+  end
+
   assign all_done     = (&sector_bist_done) & store_done & pixel_done;
   assign engines_idle = ~(|sector_bist_done) & ~store_running & ~store_done & ~pixel_running & ~pixel_done;
 
   // sequencer
   // pipeline_empty is trusted only after admission_stop has had four cycles to reach config_decode.
   // the sector engines are not visible until done, so settling waits 16 cycles for their exit guards.
-  // request_seen resets high, as does the request's synchronizer in jtag_tap, because the TAP's request
-  // outlives rst_n. a level that stands at the release counts as served, and only a new rise starts a run.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state             <= IDLE;
       wait_count        <= 4'd0;
-      request_seen      <= 1'b1;
-      request_pending   <= 1'b0;
       admission_stop    <= 1'b0;
       traffic_hold      <= 1'b0;
       start             <= 1'b0;
       tables_invalidate <= 1'b0;
       status_done       <= 1'b0;
     end else begin
-      request_seen      <= bist_request;
-      request_pending   <= bist_request & ~request_taken & (request_pending | ~request_seen);
       tables_invalidate <= 1'b0;
       wait_count        <= (wait_count == 4'd15) ? wait_count : wait_count + 4'd1;
 
