@@ -110,7 +110,7 @@
       "+test=reset",
       "+test=stall",
       "+test=backlog",
-      "+test=packet_reset,skip_run,bist_reset,track_reset"
+      "+test=packet_reset,skip_run,bist_reset,track_reset,bist_request_reset"
     ]
   },
   "spec": "doc/specification.rst",
