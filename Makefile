@@ -95,7 +95,7 @@ $(SECTOR)/3_place.odb $(SECTOR)/3_place.def $(SECTOR)/3_place.v $(SECTOR)/spares
 	grep -h "^spares:" $(SECTOR)/logs/3_place.log
 
 # sector clock tree, with setup and hold repaired at the slow and fast corners
-$(SECTOR_STAMPS)/cts: $(SECTOR)/3_place.odb $(SECTOR_SDC) flow/common/cts.tcl tools/layout.tcl flow/common/memory_clock.tcl flow/sector/settings.tcl \
+$(SECTOR_STAMPS)/cts: $(SECTOR)/3_place.odb $(SECTOR_SDC) flow/common/cts.tcl flow/common/gate_split.tcl tools/layout.tcl flow/common/memory_clock.tcl flow/sector/settings.tcl \
   flow/common/libs.tcl flow/common/checks.tcl flow/common/reports.tcl $(SECTOR_LIBS_FAST) FORCE
 	$(stamp)
 

@@ -13,6 +13,11 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
+# A gate whose registers lie on both sides of a memory gets a copy on the far side for the registers there,
+# and one with all its registers on the far side moves there. The router takes a net across the v bank round
+# its end, which the estimates that balance the tree do not see.
+source flow/common/gate_split.tcl
+
 # tree
 estimate_parasitics -placement
 build_clock_tree $clock_buffers $clock_root_buffer $clock_leaf_buffer $clock_cluster_size \
