@@ -22,12 +22,12 @@ Sizes
      - 17,000
      - 14,478
      - 4,071
-     - synthesis, run ``record-1.3``
+     - synthesis, run ``record-1.4``
    * - ``soest_tex`` own
      - 57,000
-     - 59,484
+     - 59,300
      - 11,501
-     - synthesis, run ``record-1.3``
+     - synthesis, run ``record-1.4``
 
 ``LANES`` is 8, the planned count, and the partition comes within 15% of its
 estimate. The top level's first estimate of 14,000 cells left out the match
@@ -76,7 +76,8 @@ Clock trees
 
 The registers of both levels hang below clock gates at up to three levels
 (partition or lanes gate, unit gate, register-group gate), 156 gates in a
-partition and 401 on the top level's ``clk``. Under the workload most gates
+partition's netlist (196 with the copies below) and 400 on the top level's
+``clk``. Under the workload most gates
 are rarely open: in the partition 3,048 of the 4,021 gated clock pins lie
 behind gates that are open in fewer than 5% of the cycles, and at the top
 9,677 of 10,537. The partition gate is open in 67% of the cycles. The tree's
@@ -114,15 +115,17 @@ gate levels allow.
      - Metal2 to Metal5; 1,096 nets with the same double spacing, no shield
    * - clock gates
      - at the centre of their registers and child gates, a ``sg13g2_buf_8``
-       behind each
-     - the same
+       behind each, a copy on the far side of the v bank for registers
+       there
+     - at the centre of their registers and child gates, a
+       ``sg13g2_buf_8`` behind each
    * - leaves
      - up to eight clock pins on a ``sg13g2_buf_4``, more leaves where a
        group spreads, slew aim 0.15 ns at the slow corner
      - the same
    * - ungated registers
-     - 57, on leaves of the root net
-     - 309, on leaves of the root net
+     - 65, on leaves of the root net
+     - 337, on leaves of the root net
    * - SRAM clocks
      - each led by 0.05 ns at every corner over the registers that take its
        read data, through a buffer of its own
@@ -156,9 +159,19 @@ partition, 8 um at the top). Gates open in fewer than 20% of the cycles were
 also tried at a common point beside their parent gate, so that the nets
 switched at the parent's rate would be short. That saved 3% of the tree's
 power and delayed the registers by 0.5 ns, so the gates stay at their loads.
-No two gates share an enable, so none is merged. No gate is copied either:
-the leaves already reach a spread group, and a copy would add a gate clock
-pin to the nets switched at the parent's rate.
+No two gates share an enable, so none is merged.
+
+In the partition the v bank spans 70% of the core's width, and the router
+takes a net from one side of it to the other round its east end, which the
+placement estimates that balance the tree do not see. The loader's lane
+entries have their low bits beside the pair core above the bank and their
+high bits beside the point converter below it, and a few engine registers
+straddle it too. Before the tree is built, each gate with registers on both
+sides of a memory therefore gets a copy on the far side, which takes the
+registers there (``flow/common/gate_split.tcl``), and a gate whose registers
+all lie on the far side moves to them. In the partition 40 gates are copied
+and 5 moved, so it holds 196 gates. A copy adds a gate clock pin to the nets
+switched at the parent's rate, which costs about 0.06 mW.
 
 The top level's tree reaches the partitions' clock pins early by the
 partitions' own insertion, which their timing models state, and balances
@@ -202,7 +215,7 @@ the four partition pins, and their shortest tree is about 31 mm of wire, or
 1.5 mW, so the top's trunk is its largest single share.
 
 The trees of the final layouts, by ``make clock-tree`` in run
-``record-1.3`` on each corner's extraction, in ns as minimum / mean /
+``record-1.4`` on each corner's extraction, in ns as minimum / mean /
 maximum:
 
 .. list-table::
@@ -217,45 +230,45 @@ maximum:
      - skew
    * - sector
      - slow
-     - 1.859 / 1.964 / 2.443
-     - 1.665 / 1.704 / 1.737
+     - 1.779 / 1.846 / 1.915
+     - 1.642 / 1.653 / 1.666
      -
-     - 0.584
+     - 0.136
    * - sector
      - typical
-     - 1.134 / 1.243 / 1.602
-     - 1.061 / 1.084 / 1.116
+     - 1.099 / 1.156 / 1.203
+     - 1.016 / 1.029 / 1.040
      -
-     - 0.468
+     - 0.104
    * - sector
      - fast
-     - 0.717 / 0.833 / 1.128
-     - 0.707 / 0.732 / 0.759
+     - 0.712 / 0.765 / 0.806
+     - 0.663 / 0.678 / 0.686
      -
-     - 0.411
+     - 0.094
    * - soest_tex
      - slow
-     - 3.972 / 4.162 / 4.340
-     - 3.890 / 3.918 / 3.947
-     - 1.570 / 1.629 / 1.655
-     - 0.368
+     - 3.040 / 3.159 / 3.282
+     - 2.940 / 2.951 / 2.962
+     - 1.235 / 1.265 / 1.285
+     - 0.242
    * - soest_tex
      - typical
-     - 2.501 / 2.610 / 2.721
-     - 2.460 / 2.469 / 2.478
-     - 0.937 / 0.996 / 1.022
-     - 0.220
+     - 1.915 / 2.021 / 2.086
+     - 1.856 / 1.862 / 1.868
+     - 0.764 / 0.791 / 0.808
+     - 0.171
    * - soest_tex
      - fast
-     - 1.673 / 1.742 / 1.842
-     - 1.663 / 1.664 / 1.664
-     - 0.585 / 0.640 / 0.664
-     - 0.169
+     - 1.271 / 1.365 / 1.427
+     - 1.238 / 1.241 / 1.244
+     - 0.498 / 0.522 / 0.537
+     - 0.156
 
 Skew is over all register clock pins of the level. The partitions'
-registers sit at 1.629 + 1.964 = 3.593 ns as the top sees them, 0.569 ns
-before the top level's own. ``trk_clk`` reaches its 544 registers at 0.904
-to 0.954 ns and ``jtag_tck`` its 86 at 1.043 to 1.115 ns at the slow
+registers sit at 1.265 + 1.846 = 3.111 ns as the top sees them, 0.048 ns
+before the top level's own. ``trk_clk`` reaches its 544 registers at 0.893
+to 0.945 ns and ``jtag_tck`` its 86 at 1.296 to 1.365 ns at the slow
 corner.
 
 .. list-table::
@@ -271,45 +284,45 @@ corner.
      - power at typical (share of the level)
    * - sector
      - ``clk``
-     - 1,198
-     - 156
-     - 6.31% of 21,472
-     - 7 to 12
-     - 3.242 mW (22.0% of 14.751 mW)
+     - 1,311
+     - 196
+     - 7.12% of 21,165
+     - 6 to 10
+     - 3.308 mW (22.4% of 14.795 mW)
    * - soest_tex
      - ``clk``
-     - 3,012
-     - 401
-     - 3.94% of 86,688
-     - 5 to 20
-     - 5.845 mW (7.5% of 77.645 mW)
+     - 2,739
+     - 400
+     - 3.43% of 91,507
+     - 5 to 15
+     - 5.469 mW (7.0% of 77.584 mW)
    * - soest_tex
      - ``trk_clk``
-     - 131
+     - 144
      - 8
-     - 0.16%
+     - 0.17%
      - 5 to 6
-     - 0.199 mW (0.26%)
+     - 0.206 mW (0.27%)
    * - soest_tex
      - ``jtag_tck``
-     - 34 and an inverter
+     - 49 and an inverter
      - 1
-     - 0.04%
-     - 5 to 6
-     - 0.045 mW (0.06%)
+     - 0.06%
+     - 7 to 8
+     - 0.055 mW (0.07%)
 
 No tree uses a ``sg13g2_buf_2``. Power is summed from sign-off's table of
 instances under the workload, and each level's trees equal sign-off's own
 clock group. A tree's power holds its wires, while the clock pins' internal
 power stays with the registers and SRAMs. The top level's trees and the four
-partitions' take 19.1 mW. ``make clock-tree`` judges the figures against the
-targets of ``flow/clock_targets.tsv``. One is met (the partition's levels,
-12 against 12) and nine are missed: tree power (3.242 against 2.40 mW in a
-partition, 5.845 against 4.10 mW at the top, 19.059 against 14.0 mW for all
-trees), the partition's insertion (1.964 against 1.80 ns) and skew (0.584
-against 0.20 ns), and the top level's register levels (20 against 16),
-insertion (4.162 against 3.00 ns), skew (0.368 against 0.30 ns) and
-partition offset (0.569 against 0.15 ns).
+partitions' take 19.0 mW. ``make clock-tree`` judges the figures against the
+targets of ``flow/clock_targets.tsv``. Five are met: the partition's levels
+(10 against 12) and skew (0.136 against 0.20 ns), and the top level's
+register levels (15 against 16), skew (0.242 against 0.30 ns) and partition
+offset (0.048 against 0.15 ns). Five are missed: tree power (3.308 against
+2.40 mW in a partition, 5.469 against 4.10 mW at the top, 18.961 against
+14.0 mW for all trees) and insertion (1.846 against 1.80 ns in a partition,
+3.159 against 3.00 ns at the top).
 ``runs/clock-trees.rst`` gives the trials and what limits each.
 
 Port budgets
@@ -358,7 +371,7 @@ pins. Signals route on Metal1 to Metal5.
 .. image:: sector_layout.png
    :alt: routed sector: the u bank at the south-west corner, the v bank in the middle and the geometry table at the north edge, the spare clusters in red, strip pins on the south edge
 
-The picture shows the routed partition of run ``record-1.3``, its spare
+The picture shows the routed partition of run ``record-1.4``, its spare
 clusters in red, made by ``make document-pictures``.
 
 Top floorplan
@@ -380,8 +393,8 @@ band height. With 1,329,578 um2 of cells and 164,030 um2 of SRAM the band was
 729.54 um high, and the die 4306.56 x 2203.74 um. The band keeps that height
 (``band_height`` in ``flow/soest_tex/settings.tcl``), so that the die stays as
 the chip has it when the top level's synthesis changes; the floorplan check
-still holds the band's use to within 3 points of 54% (55.1% in run
-``record-1.3``).
+still holds the band's use to within 3 points of 54% (54.7% in run
+``record-1.4``).
 The keep-out blocks every layer and reaches the north and east die edges.
 
 The track store lies at the west end of the band beside the track pins, and
@@ -417,7 +430,7 @@ about 1,030 flops. The top level has four chains on ``clk`` and one on
 three levels: the partition gate (at the top, the match lanes' gate), unit
 gates and register-group gates. Synthesis puts 98.6% of the partition's
 flops and 96.8% of the top level's own behind a gate (run
-``record-1.3``).
+``record-1.4``).
 
 Spare cells
 -----------
@@ -480,7 +493,7 @@ each level's standard-cell area in release 1.1 (8,820 um2 of 440,995 um2 in
 the partition, 30,196 um2 of 1,509,797 um2 at the top), which gives the grid
 pitches below.
 
-.. list-table:: Spares in release 1.3 (run ``record-1.3``)
+.. list-table:: Spares in release 1.4 (run ``record-1.4``)
    :header-rows: 1
 
    * - level
@@ -495,15 +508,15 @@ pitches below.
      - 6
      - 772
      - 10,106
-     - 2.21%
+     - 2.23%
      - 43.0%, 43.9%
    * - ``soest_tex``
-     - 145
-     - 19
-     - 2,541
-     - 33,274
-     - 2.15%
-     - 56.4%, 57.7%
+     - 143
+     - 18
+     - 2,511
+     - 32,674
+     - 2.05%
+     - not measured in this release
 
 Clusters stand on a grid over the level's logic: the whole core of the
 partition at a pitch of 220 um, and the top level's band at 140 um. None
@@ -554,7 +567,7 @@ cell. The field reads 1 in this release, so IDCODE is 0x10C57001.
 A metal change is planned with ``scripts/spare_nearest.py``, which lists the
 free spares nearest to a register and the delay that the added wire costs.
 For a change of one register's next-state condition that needs one flop, a
-two-input mux and four gates, run ``record-1.3`` gave:
+two-input mux and four gates, run ``record-1.4`` gave:
 
 .. list-table:: Worked case (``make spare-case``)
    :header-rows: 1
@@ -564,9 +577,9 @@ two-input mux and four gates, run ``record-1.3`` gave:
      - distance (um)
      - added delay at slow (ns)
    * - ``u_roi_former.reserved[0]`` (top)
-     - flop and four gates of cluster 41, mux of cluster 38
-     - 68 to 89
-     - 0.031 to 0.086
+     - flop, mux and four gates of cluster 49
+     - 27 to 47
+     - 0.018 to 0.035
    * - ``u_engine.u_core.running`` (partition)
      - flop, mux and four gates of cluster 16
      - 61 to 81

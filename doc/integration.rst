@@ -312,7 +312,7 @@ taken outside on the next rising one. The budgets assume that an
 ``sg13g2_buf_4`` drives each clock input, an ``sg13g2_buf_2`` each other
 input, and that each output carries 20 fF. Every switching port meets a
 buffer inside the block, and repair never hangs a load on a port net ahead
-of its buffer (run ``record-1.3``).
+of its buffer (run ``record-1.4``).
 
 Clocks and resets
 -----------------
@@ -421,8 +421,8 @@ end flops of the delivered netlist are in ``scan/soest_tex_chains.csv``.
      - top level
      - about 540
 
-All 21 chains were flushed through the final netlist in 5,603 cycles, the
-spare flops included (run ``record-1.3``).
+All 21 chains were flushed through the final netlist in 5,601 cycles, the
+spare flops included (run ``record-1.4``).
 
 Memory BIST is requested by loading ``MBIST_CTRL`` (0100) and writing 1 in
 Update-DR, and withdrawn by writing 0. ``MBIST_STAT`` (0101) reports whether
@@ -515,8 +515,8 @@ analysis, as ``flow/soest_tex/settings.tcl`` and the ``[power]`` sources of
      - 3217.44, 32.58
 
 With ideal sources at these taps the static drop at 1.25 times full power is
-1.252% on VDD (1.133% in the top level, 0.118% in a partition) and 1.206% on
-VSS, against the specification's 2% (run ``record-1.3``).
+1.186% on VDD (1.067% in the top level, 0.119% in a partition) and 1.165% on
+VSS, against the specification's 2% (run ``record-1.4``).
 
 Keep-out
 --------
@@ -554,9 +554,10 @@ along the partitions' north edges their Metal3 would count against a
 partition's gate in the sign-off antenna check. The router's own antenna
 repair follows on the global routes with a 20% ratio margin. The sign-off
 antenna check, by the technology LEF's rules, passes at both levels (run
-``record-1.3``). The kit's antenna deck, read strictly on the final GDS of
-each level, found no net at its limit of 200 (run ``record-1.3``, by hand,
-``runs/release-1.3.rst``). On the
+``record-1.4``). The kit's antenna deck, read strictly on the final GDS,
+found no net at its limit of 200 in the partition (run ``record-1.4``, by
+hand, ``runs/release-1.4.rst``) and on the top level of release 1.3
+(``runs/release-1.3.rst``). On the
 top of release 1.0 the worst ratio lay between 195 and 200, on 17 cells, one
 of them near a partition edge (run ``closure``); the ratios of later tops
 were not banded.
@@ -638,10 +639,10 @@ Left to the chip
        a driver joined only through a higher metal.
    * - static drop
      - The chip analyses its own grid with the block's current drawn at the
-       six taps a rail. The block's full-load power is 115.48 mW at the
-       typical corner (101.81 mW cells, 13.68 mW SRAMs), about 96 mA at
+       six taps a rail. The block's full-load power is 115.75 mW at the
+       typical corner (102.08 mW cells, 13.68 mW SRAMs), about 96 mA at
        1.2 V, with every event at the trigger interval (run
-       ``record-1.3``). The block's own drop analysis draws 1.25 times
+       ``record-1.4``). The block's own drop analysis draws 1.25 times
        that power.
    * - pad ring
      - The block has no pads. The chip provides the pads and drivers of
@@ -664,9 +665,10 @@ Not checked at block level
    * - the kit's extra DRC rules
      - Left out of the top's release run, as the sign-off command does
        above 10,000 cells. They ran in the partition's own sign-off run
-       with no marker (run ``record-1.3``), and by hand on the top's GDS of
-       the same run with the partitions as black boxes, with no marker
-       (``runs/release-1.3.rst``). Read inside the
+       with no marker (run ``record-1.4``). On the top's GDS they ran by
+       hand with the partitions as black boxes on release 1.3's layout,
+       with no marker (``runs/release-1.3.rst``), and were not run again on
+       release 1.4's, whose top level was laid out anew. Read inside the
        partitions, the deck marks 1,024 corners of Metal1 pin shapes off
        the 5 nm grid in each partition's ``RM_IHPSG13_1P_256x64_c2_bm_bist``,
        all in the kit's own layout of that memory; the chip's DRC will meet
@@ -687,8 +689,8 @@ Not checked at block level
      - Sign-off times the top level with the partition's models as given,
        so its slack leaves out the paths inside the partitions. Flat
        timing across both levels is the project's own check, and passes in
-       every mode and corner (``func`` setup +0.049 ns, hold +0.082 ns,
-       one corner a session, run ``record-1.3``). ``make handoff``
+       every mode and corner (``func`` setup +0.383 ns, hold +0.115 ns,
+       one corner a session, run ``record-1.4``). ``make handoff``
        compares each level's models with the block they stand for, and
        its own flat timing with the flat check, within 2 ps. The models carry no arc for the three
        resets.
@@ -708,6 +710,6 @@ Not checked at block level
        its own. Its paths are those of ``func``, apart from the reset
        bypass.
    * - top-level equivalence to the RTL
-     - The sign-off rtl check compares 165 of 35,594 points (the track
+     - The sign-off rtl check compares 178 of 35,594 points (the track
        store's write data) by 20,000 random cycles rather than by proof
-       (run ``record-1.3``).
+       (run ``record-1.4``).

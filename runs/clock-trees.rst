@@ -437,3 +437,154 @@ What limits the misses:
 - Top skew. The tree was balanced to 0.164 ns on estimates; routing moved
   branches across the band apart by up to 0.2 ns, and the one repair of a
   routed tree that was tried made it worse.
+
+Release 1.4: trees across the v bank
+------------------------------------
+
+Release 1.3 laid its trees with release 1.2's settings on new placements
+and lost three bars that 1.2 had met. In the partition the slot-0 lane
+entries of the loader were 0.48 ns late. Their probe on record-1.3's
+layouts found the cause: an entry's bits 9:0 sit beside the pair core
+above the v bank and its bits 19:10 beside the point converter below it,
+and the bank spans x = 8 to 710 um of the 1,034 um die. A gate below the
+bank reached its upper registers through nets of 1,641 and 1,745 um that
+the router took round the bank's east end, where the placement estimates
+that balance the tree drew them straight across. The entry's registers
+were balanced to 2.09 ns on estimates and arrived at 2.57 ns.
+
+The partition's trials, each a full layout from the unchanged placement of
+record-1.3 (the partition's RTL did not change) with its own extraction,
+delays at the slow corner and, where it was run, the tree power of
+sign-off's power check under the workload:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 9 7 8 18 8 10
+
+   * - trial
+     - buffers
+     - gates
+     - levels
+     - registers min / mean / max (ns)
+     - skew (ns)
+     - power (mW)
+   * - release 1.3's settings
+     - 1,198
+     - 156
+     - 7-12
+     - 1.859 / 1.964 / 2.443
+     - 0.584
+     - 3.242
+   * - estimates from the extraction rules
+     - 1,079
+     - 156
+     - 7-11
+     - 1.932 / 2.059 / 2.635
+     - 0.703
+     -
+   * - leaf clusters at most 60 um across
+     - 2,103
+     - 156
+     - 7-11
+     - 1.846 / 1.943 / 2.215
+     - 0.369
+     -
+   * - the tree builder's own gate copies allowed
+     - 1,198
+     - 156
+     - 7-12
+     - 1.859 / 1.964 / 2.443
+     - 0.584
+     -
+   * - routed tree evened on its extraction
+     - 1,198
+     - 156
+     - 7-12
+     - 1.794 / 2.104 / 2.478
+     - 0.684
+     -
+   * - tree evened on the global routes
+     - 1,198
+     - 156
+     - 7-12
+     - 1.889 / 2.070 / 2.414
+     - 0.525
+     -
+   * - gates copied across the bank (chosen)
+     - 1,311
+     - 196
+     - 6-10
+     - 1.779 / 1.846 / 1.915
+     - 0.136
+     - 3.308
+   * - the same, slew aim 0.16 ns
+     - 1,219
+     - 196
+     - 6-10
+     - 1.841 / 1.969 / 2.123
+     - 0.282
+     - 3.061
+   * - the same, slew aim 0.17 ns
+     - 1,243
+     - 196
+     - 7-9
+     - 1.857 / 2.006 / 2.168
+     - 0.311
+     - 3.092
+   * - the same, slew aim 0.18 ns
+     - 1,180
+     - 196
+     - 6-10
+     - 1.908 / 2.052 / 2.150
+     - 0.242
+     - 2.965
+   * - the same, slew aim 0.20 ns
+     - 1,231
+     - 196
+     - 6-9
+     - 1.747 / 1.912 / 2.043
+     - 0.296
+     - 2.940
+   * - copies only for four registers or more
+     - 1,260
+     - 192
+     - 6-10
+     - 1.886 / 2.029 / 2.100
+     - 0.214
+     - 3.204
+   * - copies, double spacing on every level
+     - 1,311
+     - 196
+     - 6-10
+     - 1.748 / 1.843 / 1.911
+     - 0.163
+     - 3.291
+
+The extraction rules made the estimates shorter still, and neither the tree
+builder's repair of a routed tree nor one on the global routes, which saw
+0.86 ns of skew, could move the branches that go round the bank. Narrow leaf
+clusters gave each gate's registers on both sides leaves of their own, but
+the branch above them still crossed. The tree builder copied no gate on its
+own. A gate with registers on both sides of a memory now gets a copy on the
+far side for the registers there, and one whose registers all lie on the
+far side moves to them (``flow/common/gate_split.tcl``, before the tree).
+That removes every net below a gate that crosses the bank: 40 gates are
+copied, among them the 32 lane entries, and 5 move. The tree is then the
+earliest and best balanced of all trials. The copies add 40 gate clock pins
+to the nets switched at the partition gate's rate, and the tree's power
+rose by 0.066 mW.
+
+Against the power, slew aims of 0.16 to 0.20 ns saved up to 0.37 mW and the
+least number of four registers for a copy 0.10 mW, but each lost the skew
+that the copies won (0.214 to 0.311 ns against the bar of 0.20) and all but
+0.20 ns the insertion (1.969 to 2.052 ns against 1.2's 1.919). The double
+spacing on every level saved 0.017 mW. The flow keeps the copies with the
+0.15 ns aim, and the partition's tree power stays above release 1.2's.
+
+At the top the partitions' timing models state the insertion of their
+latest register (``max_clock_tree_path``), and the top's tree balances its
+registers to it. With the partition's skew down, the top level's own
+registers come 0.45 ns earlier, behind 13 to 15 levels, and the offset to
+the partitions' registers falls to 0.05 ns, with the top's settings
+unchanged. A slew aim of 0.18 ns at the top saved 0.25 mW of the top's tree
+and lost its skew (0.408 ns against 0.30), so it was not taken.

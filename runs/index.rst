@@ -330,6 +330,27 @@ estimated from placement. Area is the cells' and macros' area over the core.
      - 0
      - 0 (main rules)
      - 1,708,152 (top level's own, 33,274 of it spares)
+   * - record-1.4
+     - sector
+     - a1eab70
+     - clean build with the gate copies across the v bank, signed off,
+       figures recorded
+     - +0.381
+     - 0.000
+     - +0.114
+     - 0
+     - 0 (main and extra rules)
+     - 739,913 (10,106 of it spares)
+   * - record-1.4
+     - soest_tex
+     - a1eab70
+     - clean build of the mended RTL, signed off, figures recorded
+     - +0.563
+     - 0.000
+     - +0.166
+     - 0
+     - 0 (main rules)
+     - 1,756,676 (top level's own, 32,674 of it spares)
 
 Records
 -------
@@ -356,3 +377,4 @@ Records
    release-1.2
    bist-fault
    release-1.3
+   release-1.4
