@@ -554,10 +554,9 @@ along the partitions' north edges their Metal3 would count against a
 partition's gate in the sign-off antenna check. The router's own antenna
 repair follows on the global routes with a 20% ratio margin. The sign-off
 antenna check, by the technology LEF's rules, passes at both levels (run
-``record-1.4``). The kit's antenna deck, read strictly on the final GDS,
-found no net at its limit of 200 in the partition (run ``record-1.4``, by
-hand, ``runs/release-1.4.rst``) and on the top level of release 1.3
-(``runs/release-1.3.rst``). On the
+``record-1.4``). The kit's antenna deck, read strictly on the final GDS of
+each level, found no net at its limit of 200 (run ``record-1.4``, by hand,
+``runs/release-1.4.rst``). On the
 top of release 1.0 the worst ratio lay between 195 and 200, on 17 cells, one
 of them near a partition edge (run ``closure``); the ratios of later tops
 were not banded.

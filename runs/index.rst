@@ -351,6 +351,26 @@ estimated from placement. Area is the cells' and macros' area over the core.
      - 0
      - 0 (main rules)
      - 1,756,676 (top level's own, 32,674 of it spares)
+   * - release-1.4
+     - sector
+     - 77e5834
+     - clean build, release bars, signed off
+     - +0.381
+     - 0.000
+     - +0.114
+     - 0
+     - 0 (main rules)
+     - 739,913 (10,106 of it spares)
+   * - release-1.4
+     - soest_tex
+     - 77e5834
+     - clean build, release bars, signed off
+     - +0.563
+     - 0.000
+     - +0.166
+     - 0
+     - 0 (main rules)
+     - 1,756,676 (top level's own, 32,674 of it spares)
 
 Records
 -------

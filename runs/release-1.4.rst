@@ -251,12 +251,41 @@ Own checks of the record run
 
 ``make signoff`` exits with an error because ``make clock-tree`` fails.
 
+Release run
+-----------
+
+Release 1.4 is commit 77e5834. On a clean checkout of it beside the
+specification's lock, with an empty build folder, ``make signoff RELEASE=1``
+built both levels to GDS in the same layouts as ``record-1.4`` (DEF sha256
+36ffa3bf and cbd72b1d) and judged each under the release bars against the
+recorded figures, in 52 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS sector: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS soest_tex: 31 passed; not applicable: frozen, rebuilt, faults
+
+``record`` compared 17 figures of the partition and 22 of the top, all
+within their bars, and ``lock`` passed at both levels. The own checks gave
+the figures of ``record-1.4`` above, with ``make clock-tree`` failing on the
+same five bars and every other own check passing, the BIST fault runs on the
+final netlists and the spare check included. Under the release bars the
+kit's extra DRC rules are left out above 10,000 cells, at both levels.
+
+``make handoff`` then wrote 61 views and the manifest in 12 minutes and
+passed every check: abstracts, Liberty and merged layouts of both levels;
+the spare maps against the final layouts; scan chains (4 of 1,030 to 1,031
+flops a partition, 21 of 544 to 2,758 through the top); the models against
+their blocks, the partition's within 2.5 ps and the top's within 8.5 ps
+(``scan_out[14]`` at the slow corner); each level's 18 worst slacks within
+10 ps of sign-off's; the flat worst slacks within 2 ps of the flat check.
+
 Layout checks outside the release run
 -------------------------------------
 
 The GDS of ``record-1.4`` were checked by hand with the kit's antenna deck
 read strictly, as in ``closure``, one thread each: no marker in the
-partition (347 s). The kit's extra DRC rules on the partition ran in its
+partition (347 s) or the top (2,095 s). The kit's extra DRC rules on the partition ran in its
 sign-off (above). On the top's GDS they were not run for this release: the
 run by hand took 2.8 hours on release 1.3's layout, with no marker. Density
 was not checked at either level.
