@@ -280,6 +280,9 @@ their blocks, the partition's within 2.5 ps and the top's within 8.5 ps
 (``scan_out[14]`` at the slow corner); each level's 18 worst slacks within
 10 ps of sign-off's; the flat worst slacks within 2 ps of the flat check.
 
+The test command (``.ci/run``) on a clean clone of 77e5834 with an empty
+HOME passed 20 of 20 targets in 25 minutes.
+
 Layout checks outside the release run
 -------------------------------------
 
