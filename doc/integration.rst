@@ -437,7 +437,9 @@ Power hookup
 ------------
 
 The core ring runs 4 um outside the core, with VSS inside and VDD outside,
-each 10 um wide and 3 um apart. Its north and south sides are on TopMetal2
+each 10 um wide and 5 um apart, the space that the kit's recommended rule
+TM2.bR asks beside TopMetal2 lines wider than 5 um over a run of more than
+50 um. Its north and south sides are on TopMetal2
 and its east and west sides on TopMetal1, and it steps around the keep-out.
 TopMetal2 straps run east to west across the core outside the keep-out. The
 ring's TopMetal2 sides and these straps are the block's VDD and VSS pins. No
@@ -496,22 +498,22 @@ analysis, as ``flow/soest_tex/settings.tcl`` and the ``[power]`` sources of
      - VDD (x, y)
      - VSS (x, y)
    * - north, west
-     - 598.94, 2184.16
-     - 598.94, 2171.16
+     - 598.61, 2186.16
+     - 598.61, 2171.16
    * - north, middle
-     - 1717.14, 2184.16
-     - 1717.14, 2171.16
+     - 1716.14, 2186.16
+     - 1716.14, 2171.16
    * - north, east
-     - 2835.34, 2184.16
-     - 2835.34, 2171.16
+     - 2833.67, 2186.16
+     - 2833.67, 2171.16
    * - south, partitions 0 and 1
-     - 1089.12, 19.58
+     - 1089.12, 17.58
      - 1089.12, 32.58
    * - south, partitions 1 and 2
-     - 2153.28, 19.58
+     - 2153.28, 17.58
      - 2153.28, 32.58
    * - south, partitions 2 and 3
-     - 3217.44, 19.58
+     - 3217.44, 17.58
      - 3217.44, 32.58
 
 With ideal sources at these taps the static drop at 1.25 times full power is

@@ -58,9 +58,9 @@ plusargs = ["+test=bist_fault"]
 workload = "test=workload"
 # the ring's feed taps on TopMetal2, as flow/soest_tex/settings.tcl records them: three on the north side, three in the
 # channels on the south side
-sources.VDD = [["TopMetal2", 598.94, 2184.16], ["TopMetal2", 1717.14, 2184.16], ["TopMetal2", 2835.34, 2184.16],
-               ["TopMetal2", 1089.12, 19.58], ["TopMetal2", 2153.28, 19.58], ["TopMetal2", 3217.44, 19.58]]
-sources.VSS = [["TopMetal2", 598.94, 2171.16], ["TopMetal2", 1717.14, 2171.16], ["TopMetal2", 2835.34, 2171.16],
+sources.VDD = [["TopMetal2", 598.61, 2186.16], ["TopMetal2", 1716.14, 2186.16], ["TopMetal2", 2833.67, 2186.16],
+               ["TopMetal2", 1089.12, 17.58], ["TopMetal2", 2153.28, 17.58], ["TopMetal2", 3217.44, 17.58]]
+sources.VSS = [["TopMetal2", 598.61, 2171.16], ["TopMetal2", 1716.14, 2171.16], ["TopMetal2", 2833.67, 2171.16],
                ["TopMetal2", 1089.12, 32.58], ["TopMetal2", 2153.28, 32.58], ["TopMetal2", 3217.44, 32.58]]
 
 # crossings between clk, trk_clk and jtag_tck, and the asynchronous resets

@@ -31,14 +31,14 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # the ring, with VSS inside, and the TopMetal2 straps, placed so that the ring's step below the keep-out
-# falls between two of them
+# falls between two of them, with the wide lines' space on either side
 set nets {VSS VDD}
 set ring_pitch [expr {$ring_width + $ring_spacing}]
 set ring_depth [expr {[llength $nets] * $ring_pitch - $ring_spacing}]
 set gap [expr {$top_strap_pitch / [llength $nets]}]
 set clear_strap [expr {$keepout_y0 - $ring_offset - $ring_depth - ($gap - $ring_depth) / 2}]
 set top_strap_offset [expr {fmod($clear_strap - $core_y0, $gap)}]
-if {$gap - $top_strap_width - $ring_depth < 4.0} {
+if {$gap - $top_strap_width - $ring_depth < 2 * $wide_space} {
   error "the TopMetal2 straps leave no room for the ring's step"
 }
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2

@@ -34,7 +34,10 @@ set north_pin_span 100.0
 # power grid
 set rail_width 0.44
 set ring_width 10.0
-set ring_spacing 3.0
+# TopMetal2 lines wider than 5 um keep 5 um apart where they run side by side for more than 50 um (the kit's
+# recommended rule TM2.bR): the ring's sides, and the straps beside the ring's step
+set wide_space 5.0
+set ring_spacing $wide_space
 set ring_offset 4.0
 set top_strap_width 6.0
 set top_strap_pitch 90.0
@@ -44,11 +47,11 @@ set macro_strap_pitch 20.0
 # feed taps on the ring's TopMetal2 sides, x and y in microns: three on the north side at a sixth, a half and
 # five sixths of its length west of the keep-out, three on the south side in the middle of the channels
 set power_taps_vdd {
-  {TopMetal2 598.94 2184.16} {TopMetal2 1717.14 2184.16} {TopMetal2 2835.34 2184.16}
-  {TopMetal2 1089.12 19.58} {TopMetal2 2153.28 19.58} {TopMetal2 3217.44 19.58}
+  {TopMetal2 598.61 2186.16} {TopMetal2 1716.14 2186.16} {TopMetal2 2833.67 2186.16}
+  {TopMetal2 1089.12 17.58} {TopMetal2 2153.28 17.58} {TopMetal2 3217.44 17.58}
 }
 set power_taps_vss {
-  {TopMetal2 598.94 2171.16} {TopMetal2 1717.14 2171.16} {TopMetal2 2835.34 2171.16}
+  {TopMetal2 598.61 2171.16} {TopMetal2 1716.14 2171.16} {TopMetal2 2833.67 2171.16}
   {TopMetal2 1089.12 32.58} {TopMetal2 2153.28 32.58} {TopMetal2 3217.44 32.58}
 }
 
