@@ -261,7 +261,7 @@ ci-early-top: $(TOP)/synth.v
 # whole sign-off: both levels to GDS, the command at each level with its figures recorded in runs/signoff.csv,
 # then the own checks on the final netlists. Every step runs, and the target fails at the end if any of them failed.
 FINAL_NETLISTS := TEST_NETLIST_SECTOR=$(SECTOR)/final.v TEST_NETLIST_TOP=$(TOP)/final.v
-OWN_CHECKS := check-floorplan check-floorplan-top check-keepout check-gating-sector scan-flush-sector scan-flush-top \
+OWN_CHECKS := check-floorplan check-floorplan-top check-keepout check-topmetal2 check-topmetal2-selftest check-gating-sector scan-flush-sector scan-flush-top \
   xprop-sector xprop-top bist-fault-sector bist-fault-top power-figures ir-maps flat-timing clock-tree \
   check-spares-sector check-spares-top
 

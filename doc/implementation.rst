@@ -406,7 +406,12 @@ on the south edge under their partition.
 Power grid
 ----------
 
-The core ring on TopMetal1 and TopMetal2 steps around the keep-out. The band
+The core ring on TopMetal1 and TopMetal2 steps around the keep-out. Its two
+rails, each 10 um wide, stand 5 um apart, and the TopMetal2 straps keep 5 um
+from the ring's step, as the kit's recommended rule TM2.bR asks beside
+TopMetal2 lines wider than 5 um; ``make check-topmetal2`` holds the merged
+GDS to that rule, which the kit's deck does not report between two wide
+lines. The band
 and the port channel have Metal1 rails, the top's SRAMs Metal5 straps, and
 TopMetal2 straps cover the core outside the keep-out. Each partition's
 TopMetal1 straps continue south across the port channel and margin to the

@@ -215,6 +215,20 @@ check-keepout-selftest: $(TOP)/final.gds $(TOP)/final.def scripts/check_keepout.
 	! $(CHECK_KEEPOUT) --gds $(TOP)/selftest/keepout.gds > $(TOP)/selftest/keepout.txt
 	grep "^  30/0: 1 shapes in (4000.00 2000.00) (4001.00 2001.00)" $(TOP)/selftest/keepout.txt
 
+# TopMetal2 space beside wide lines (the kit's recommended rule TM2.bR, which its deck does not report between
+# two wide lines), and a copy with two wide lines 3 um apart, which it must refuse
+CHECK_TOPMETAL2 = $(PYTHON_EXE) scripts/check_topmetal2.py --top soest_tex --gds $(TOP)/final.gds \
+  --rules $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json
+
+check-topmetal2: $(TOP)/final.gds scripts/check_topmetal2.py
+	$(CHECK_TOPMETAL2) > $(TOP)/reports/check_topmetal2.txt || { cat $(TOP)/reports/check_topmetal2.txt; exit 1; }
+	tail -n 1 $(TOP)/reports/check_topmetal2.txt
+
+check-topmetal2-selftest: $(TOP)/final.gds scripts/check_topmetal2.py
+	mkdir -p $(TOP)/selftest
+	! $(CHECK_TOPMETAL2) --bad > $(TOP)/selftest/topmetal2.txt
+	grep "^  marker at (130.00, -28.50)" $(TOP)/selftest/topmetal2.txt
+
 # targets
 views-sector: $(SECTOR_VIEWS)/sector.lef
 synth-top: $(TOP)/synth.v
