@@ -22,12 +22,12 @@ Sizes
      - 17,000
      - 14,478
      - 4,071
-     - synthesis, run ``record-1.4``
+     - synthesis, run ``record-1.5``
    * - ``soest_tex`` own
      - 57,000
      - 59,300
      - 11,501
-     - synthesis, run ``record-1.4``
+     - synthesis, run ``record-1.5``
 
 ``LANES`` is 8, the planned count, and the partition comes within 15% of its
 estimate. The top level's first estimate of 14,000 cells left out the match
@@ -215,7 +215,7 @@ the four partition pins, and their shortest tree is about 31 mm of wire, or
 1.5 mW, so the top's trunk is its largest single share.
 
 The trees of the final layouts, by ``make clock-tree`` in run
-``record-1.4`` on each corner's extraction, in ns as minimum / mean /
+``record-1.5`` on each corner's extraction, in ns as minimum / mean /
 maximum:
 
 .. list-table::
@@ -248,27 +248,27 @@ maximum:
      - 0.094
    * - soest_tex
      - slow
-     - 3.040 / 3.159 / 3.282
-     - 2.940 / 2.951 / 2.962
-     - 1.235 / 1.265 / 1.285
-     - 0.242
+     - 3.001 / 3.148 / 3.292
+     - 2.901 / 2.956 / 3.010
+     - 1.250 / 1.258 / 1.268
+     - 0.291
    * - soest_tex
      - typical
-     - 1.915 / 2.021 / 2.086
-     - 1.856 / 1.862 / 1.868
-     - 0.764 / 0.791 / 0.808
-     - 0.171
+     - 1.885 / 2.015 / 2.107
+     - 1.826 / 1.870 / 1.914
+     - 0.777 / 0.785 / 0.796
+     - 0.222
    * - soest_tex
      - fast
-     - 1.271 / 1.365 / 1.427
-     - 1.238 / 1.241 / 1.244
-     - 0.498 / 0.522 / 0.537
-     - 0.156
+     - 1.249 / 1.362 / 1.430
+     - 1.216 / 1.250 / 1.284
+     - 0.509 / 0.517 / 0.527
+     - 0.181
 
 Skew is over all register clock pins of the level. The partitions'
-registers sit at 1.265 + 1.846 = 3.111 ns as the top sees them, 0.048 ns
-before the top level's own. ``trk_clk`` reaches its 544 registers at 0.893
-to 0.945 ns and ``jtag_tck`` its 86 at 1.296 to 1.365 ns at the slow
+registers sit at 1.258 + 1.846 = 3.104 ns as the top sees them, 0.044 ns
+before the top level's own. ``trk_clk`` reaches its 544 registers at 0.890
+to 0.943 ns and ``jtag_tck`` its 86 at 1.277 to 1.347 ns at the slow
 corner.
 
 .. list-table::
@@ -293,23 +293,23 @@ corner.
      - ``clk``
      - 2,739
      - 400
-     - 3.43% of 91,507
+     - 3.53% of 88,893
      - 5 to 15
-     - 5.469 mW (7.0% of 77.584 mW)
+     - 5.460 mW (7.0% of 77.492 mW)
    * - soest_tex
      - ``trk_clk``
      - 144
      - 8
      - 0.17%
      - 5 to 6
-     - 0.206 mW (0.27%)
+     - not measured on this layout (0.206 mW, 0.27%, on release 1.4's)
    * - soest_tex
      - ``jtag_tck``
      - 49 and an inverter
      - 1
      - 0.06%
      - 7 to 8
-     - 0.055 mW (0.07%)
+     - not measured on this layout (0.055 mW, 0.07%, on release 1.4's)
 
 No tree uses a ``sg13g2_buf_2``. Power is summed from sign-off's table of
 instances under the workload, and each level's trees equal sign-off's own
@@ -318,11 +318,11 @@ power stays with the registers and SRAMs. The top level's trees and the four
 partitions' take 19.0 mW. ``make clock-tree`` judges the figures against the
 targets of ``flow/clock_targets.tsv``. Five are met: the partition's levels
 (10 against 12) and skew (0.136 against 0.20 ns), and the top level's
-register levels (15 against 16), skew (0.242 against 0.30 ns) and partition
-offset (0.048 against 0.15 ns). Five are missed: tree power (3.308 against
-2.40 mW in a partition, 5.469 against 4.10 mW at the top, 18.961 against
+register levels (15 against 16), skew (0.291 against 0.30 ns) and partition
+offset (0.044 against 0.15 ns). Five are missed: tree power (3.308 against
+2.40 mW in a partition, 5.460 against 4.10 mW at the top, 18.952 against
 14.0 mW for all trees) and insertion (1.846 against 1.80 ns in a partition,
-3.159 against 3.00 ns at the top).
+3.148 against 3.00 ns at the top).
 ``runs/clock-trees.rst`` gives the trials and what limits each.
 
 Port budgets
@@ -371,7 +371,7 @@ pins. Signals route on Metal1 to Metal5.
 .. image:: sector_layout.png
    :alt: routed sector: the u bank at the south-west corner, the v bank in the middle and the geometry table at the north edge, the spare clusters in red, strip pins on the south edge
 
-The picture shows the routed partition of run ``record-1.4``, its spare
+The picture shows the routed partition of run ``record-1.5``, its spare
 clusters in red, made by ``make document-pictures``.
 
 Top floorplan
@@ -394,7 +394,7 @@ band height. With 1,329,578 um2 of cells and 164,030 um2 of SRAM the band was
 (``band_height`` in ``flow/soest_tex/settings.tcl``), so that the die stays as
 the chip has it when the top level's synthesis changes; the floorplan check
 still holds the band's use to within 3 points of 54% (54.7% in run
-``record-1.4``).
+``record-1.5``).
 The keep-out blocks every layer and reaches the north and east die edges.
 
 The track store lies at the west end of the band beside the track pins, and
@@ -435,7 +435,7 @@ about 1,030 flops. The top level has four chains on ``clk`` and one on
 three levels: the partition gate (at the top, the match lanes' gate), unit
 gates and register-group gates. Synthesis puts 98.6% of the partition's
 flops and 96.8% of the top level's own behind a gate (run
-``record-1.4``).
+``record-1.5``).
 
 Spare cells
 -----------
@@ -498,7 +498,7 @@ each level's standard-cell area in release 1.1 (8,820 um2 of 440,995 um2 in
 the partition, 30,196 um2 of 1,509,797 um2 at the top), which gives the grid
 pitches below.
 
-.. list-table:: Spares in release 1.4 (run ``record-1.4``)
+.. list-table:: Spares in release 1.5 (run ``record-1.5``)
    :header-rows: 1
 
    * - level
@@ -520,7 +520,7 @@ pitches below.
      - 18
      - 2,511
      - 32,674
-     - 2.05%
+     - 2.07%
      - not measured in this release
 
 Clusters stand on a grid over the level's logic: the whole core of the
@@ -543,9 +543,9 @@ Metal3 (0.515 ohm/um, 0.093 fF/um) adds 0.35 ns at the slow corner behind a
 spare ``nor2_1`` and 0.04 ns behind the cluster's ``buf_4``, so a change that
 reaches the farthest cluster fits paths with that much slack, and the
 buffer carries it where paths have less. The check reads 228.3 um as the
-partition's worst and 270.7 um as the band's. The top level's port channel
-holds 327 port buffers and diodes without a cluster, about 1.3 mm from the
-band. A change there uses the band's spares over that distance.
+partition's worst and 254.4 um as the band's (run ``record-1.5``). The top
+level's port channel holds 309 port buffers and diodes without a cluster,
+about 1.3 mm from the band. A change there uses the band's spares over that distance.
 
 Spare flops are clocked through spare clock gates (``sg13g2_slgcp_1``), one
 for up to eight flops of neighbouring clusters. A gate's enable comes from a
@@ -572,7 +572,7 @@ cell. The field reads 1 in this release, so IDCODE is 0x10C57001.
 A metal change is planned with ``scripts/spare_nearest.py``, which lists the
 free spares nearest to a register and the delay that the added wire costs.
 For a change of one register's next-state condition that needs one flop, a
-two-input mux and four gates, run ``record-1.4`` gave:
+two-input mux and four gates, run ``record-1.5`` gave:
 
 .. list-table:: Worked case (``make spare-case``)
    :header-rows: 1
@@ -583,8 +583,8 @@ two-input mux and four gates, run ``record-1.4`` gave:
      - added delay at slow (ns)
    * - ``u_roi_former.reserved[0]`` (top)
      - flop, mux and four gates of cluster 49
-     - 27 to 47
-     - 0.018 to 0.035
+     - 30 to 50
+     - 0.019 to 0.038
    * - ``u_engine.u_core.running`` (partition)
      - flop, mux and four gates of cluster 16
      - 61 to 81

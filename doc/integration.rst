@@ -312,7 +312,7 @@ taken outside on the next rising one. The budgets assume that an
 ``sg13g2_buf_4`` drives each clock input, an ``sg13g2_buf_2`` each other
 input, and that each output carries 20 fF. Every switching port meets a
 buffer inside the block, and repair never hangs a load on a port net ahead
-of its buffer (run ``record-1.4``).
+of its buffer (run ``record-1.5``).
 
 Clocks and resets
 -----------------
@@ -422,7 +422,7 @@ end flops of the delivered netlist are in ``scan/soest_tex_chains.csv``.
      - about 540
 
 All 21 chains were flushed through the final netlist in 5,601 cycles, the
-spare flops included (run ``record-1.4``).
+spare flops included (run ``record-1.5``).
 
 Memory BIST is requested by loading ``MBIST_CTRL`` (0100) and writing 1 in
 Update-DR, and withdrawn by writing 0. ``MBIST_STAT`` (0101) reports whether
@@ -518,7 +518,7 @@ analysis, as ``flow/soest_tex/settings.tcl`` and the ``[power]`` sources of
 
 With ideal sources at these taps the static drop at 1.25 times full power is
 1.186% on VDD (1.067% in the top level, 0.119% in a partition) and 1.165% on
-VSS, against the specification's 2% (run ``record-1.4``).
+VSS, against the specification's 2% (run ``record-1.5``).
 
 Keep-out
 --------
@@ -556,9 +556,10 @@ along the partitions' north edges their Metal3 would count against a
 partition's gate in the sign-off antenna check. The router's own antenna
 repair follows on the global routes with a 20% ratio margin. The sign-off
 antenna check, by the technology LEF's rules, passes at both levels (run
-``record-1.4``). The kit's antenna deck, read strictly on the final GDS of
-each level, found no net at its limit of 200 (run ``record-1.4``, by hand,
-``runs/release-1.4.rst``). On the
+``record-1.5``). The kit's antenna deck, read strictly on the final GDS of
+each level, found no net at its limit of 200 (the partition's GDS of run
+``record-1.4``, the same layout in release 1.5, and the top's of run
+``record-1.5``, by hand, ``runs/release-1.4.rst``, ``runs/release-1.5.rst``). On the
 top of release 1.0 the worst ratio lay between 195 and 200, on 17 cells, one
 of them near a partition edge (run ``closure``); the ratios of later tops
 were not banded.
@@ -640,10 +641,10 @@ Left to the chip
        a driver joined only through a higher metal.
    * - static drop
      - The chip analyses its own grid with the block's current drawn at the
-       six taps a rail. The block's full-load power is 115.75 mW at the
-       typical corner (102.08 mW cells, 13.68 mW SRAMs), about 96 mA at
+       six taps a rail. The block's full-load power is 115.52 mW at the
+       typical corner (101.84 mW cells, 13.68 mW SRAMs), about 96 mA at
        1.2 V, with every event at the trigger interval (run
-       ``record-1.4``). The block's own drop analysis draws 1.25 times
+       ``record-1.5``). The block's own drop analysis draws 1.25 times
        that power.
    * - pad ring
      - The block has no pads. The chip provides the pads and drivers of
@@ -666,10 +667,13 @@ Not checked at block level
    * - the kit's extra DRC rules
      - Left out of the top's release run, as the sign-off command does
        above 10,000 cells. They ran in the partition's own sign-off run
-       with no marker (run ``record-1.4``). On the top's GDS they ran by
-       hand with the partitions as black boxes on release 1.3's layout,
-       with no marker (``runs/release-1.3.rst``), and were not run again on
-       release 1.4's, whose top level was laid out anew. Read inside the
+       with no marker (run ``record-1.5``). On the top's GDS they ran by hand with the partitions
+       as black boxes on release 1.3's layout, with no marker
+       (``runs/release-1.3.rst``), and were not run again on the top levels
+       of releases 1.4 and 1.5, which were laid out anew. The recommended
+       rule TM2.bR, which the kit's deck does not report between two wide
+       lines, is held by ``make check-topmetal2`` on the top's merged GDS
+       (no marker, run ``record-1.5``); the partition draws no TopMetal2. Read inside the
        partitions, the deck marks 1,024 corners of Metal1 pin shapes off
        the 5 nm grid in each partition's ``RM_IHPSG13_1P_256x64_c2_bm_bist``,
        all in the kit's own layout of that memory; the chip's DRC will meet
@@ -691,7 +695,7 @@ Not checked at block level
        so its slack leaves out the paths inside the partitions. Flat
        timing across both levels is the project's own check, and passes in
        every mode and corner (``func`` setup +0.383 ns, hold +0.115 ns,
-       one corner a session, run ``record-1.4``). ``make handoff``
+       one corner a session, run ``record-1.5``). ``make handoff``
        compares each level's models with the block they stand for, and
        its own flat timing with the flat check, within 2 ps. The models carry no arc for the three
        resets.
@@ -713,4 +717,4 @@ Not checked at block level
    * - top-level equivalence to the RTL
      - The sign-off rtl check compares 178 of 35,594 points (the track
        store's write data) by 20,000 random cycles rather than by proof
-       (run ``record-1.4``).
+       (run ``record-1.5``).

@@ -371,6 +371,28 @@ estimated from placement. Area is the cells' and macros' area over the core.
      - 0
      - 0 (main rules)
      - 1,756,676 (top level's own, 32,674 of it spares)
+   * - record-1.5
+     - sector
+     - cffc854
+     - clean build with the top's ring rails 5 um apart, signed off,
+       figures recorded; the partition's layout is release 1.4's
+     - +0.381
+     - 0.000
+     - +0.114
+     - 0
+     - 0 (main and extra rules)
+     - 739,913 (10,106 of it spares)
+   * - record-1.5
+     - soest_tex
+     - cffc854
+     - clean build with the ring rails 5 um apart, signed off, figures
+       recorded; no TM2.bR marker (own check)
+     - +0.642
+     - 0.000
+     - +0.165
+     - 0
+     - 0 (main rules)
+     - 1,741,841 (top level's own, 32,674 of it spares)
 
 Records
 -------
@@ -398,3 +420,4 @@ Records
    bist-fault
    release-1.3
    release-1.4
+   release-1.5

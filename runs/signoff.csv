@@ -20,17 +20,17 @@ soest_tex,bench_events_end_ns,45851
 soest_tex,bench_events_start_ns,24177
 soest_tex,bench_idle_window_cycles,3000
 soest_tex,bench_lanes,8
-soest_tex,cell_area_um2,1.59265e+06
+soest_tex,cell_area_um2,1.57781e+06
 soest_tex,core_area_um2,8.96344e+06
 soest_tex,die_area_um2,9.49054e+06
 soest_tex,event_latency_over_bound,-70
 soest_tex,excepted_endpoints,984
 soest_tex,exceptions,10
-soest_tex,hold_slack_ns,0.165676
+soest_tex,hold_slack_ns,0.164627
 soest_tex,max_delays_ns,7.352
 soest_tex,period_ns,7.352
-soest_tex,power_mw,77.584
-soest_tex,setup_slack_ns,0.563202
+soest_tex,power_mw,77.4919
+soest_tex,setup_slack_ns,0.642133
 soest_tex,synth_cells,59294
 soest_tex,timed_endpoints,75694
-soest_tex,wire_length_um,5.82076e+06
+soest_tex,wire_length_um,5.79124e+06
