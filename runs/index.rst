@@ -393,6 +393,26 @@ estimated from placement. Area is the cells' and macros' area over the core.
      - 0
      - 0 (main rules)
      - 1,741,841 (top level's own, 32,674 of it spares)
+   * - release-1.5
+     - sector
+     - f2a5acb
+     - clean build, release bars, signed off
+     - +0.381
+     - 0.000
+     - +0.114
+     - 0
+     - 0 (main rules)
+     - 739,913 (10,106 of it spares)
+   * - release-1.5
+     - soest_tex
+     - f2a5acb
+     - clean build, release bars, signed off
+     - +0.642
+     - 0.000
+     - +0.165
+     - 0
+     - 0 (main rules)
+     - 1,741,841 (top level's own, 32,674 of it spares)
 
 Records
 -------

@@ -193,6 +193,40 @@ skew rose from 0.242 to 0.291 ns, 0.009 ns under the bar, with the moved
 placement. The five misses stay in ``signoff/pending`` with the new
 figures; no attempt on them was made in this release.
 
+Release run
+-----------
+
+Release 1.5 is commit f2a5acb. On a clean checkout of it beside the
+specification's lock, with an empty build folder, ``make signoff RELEASE=1``
+built both levels to GDS in the same layouts as ``record-1.5`` (DEF sha256
+36ffa3bf and 75212fd0) and judged each under the release bars against the
+recorded figures, in 55 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS sector: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS soest_tex: 31 passed; not applicable: frozen, rebuilt, faults
+
+``record`` compared 17 figures of the partition and 22 of the top, all
+within their bars, and ``lock`` passed at both levels. The own checks gave
+the figures of ``record-1.5`` above, with ``make clock-tree`` failing on the
+same five bars and every other own check passing, the TopMetal2 check and
+its self-test, the BIST fault runs on the final netlists and the spare check
+included. Under the release bars the kit's extra DRC rules are left out
+above 10,000 cells, at both levels.
+
+``make handoff`` then wrote 61 views and the manifest in 15 minutes and
+passed every check: abstracts, Liberty and merged layouts of both levels;
+the spare maps against the final layouts; scan chains (4 of 1,030 to 1,031
+flops a partition, 21 of 544 to 2,758 through the top); the models against
+their blocks, the partition's within 2.5 ps and the top's within 8.3 ps
+(``scan_out[14]`` at the slow corner); each level's 18 worst slacks within
+10 ps of sign-off's; the flat worst slacks within 2 ps of the flat check.
+
+The test command (``.ci/run``) on a clean clone of 314108f, which adds a
+line to the tool notes after f2a5acb, with an empty HOME passed 20 of 20
+targets in 26 minutes.
+
 Layout checks outside the release run
 -------------------------------------
 
